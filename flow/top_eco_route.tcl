@@ -32,10 +32,17 @@ proc use_lite {corner} {
 # State of cells and nets
 # ---------------------------------------------------------------------------
 
-# Every cell's master and place, and every net's pins, are kept before a
+# Every cell's footprint and place, and every net's pins, are kept before a
 # repair, so that the nets it changes lose their wires and are routed again.
+# A cell's footprint is its master without the threshold voltage flavour:
+# the kit's LVT and SLVT cells of one size have the same outline and pins,
+# so a swap between them keeps the cell's wires, and its nets, which may
+# be long nets on the upper layers, are not routed again.
+proc inst_footprint {inst} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
+}
 proc inst_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  return [list [inst_footprint $inst] [$inst getLocation] [$inst getOrient]]
 }
 
 proc net_pins {net} {
@@ -150,7 +157,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   set before_insts [dict create]
-  foreach inst [$block getInsts] { dict set before_insts [$inst getName] [inst_state $inst] }
+  set before_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts   [$inst getName] [inst_state $inst]
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
   set before_nets [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -198,9 +209,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Routing of the changed nets
   set touched [dict create]
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_state $inst]} continue
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_state $inst]} {
+      if {[dict get $before_masters $name] ne [[$inst getMaster] getName]} { incr swapped }
+      continue
+    }
     lappend changed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -219,7 +234,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   incr total_changed [llength $changed]
-  puts "eco: round $round routes [dict size $touched] nets again, [llength $changed] cells new, resized or moved"
+  puts "eco: round $round routes [dict size $touched] nets again, [llength $changed] cells new, resized or moved, $swapped cells swapped in threshold voltage in place"
 
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
 

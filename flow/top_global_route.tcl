@@ -23,9 +23,13 @@ set block [ord::get_db_block]
 # The trunk was balanced on M6 and M7 wire. Left to the default rule, the
 # router put up to 110 um of a trunk net on M4 and M2 (top flow 4), which
 # clocked the west partitions and their groups 60 ps later than the east
-# ones once routed. Double width and spacing on M5 to M7 halve the trunk's
-# resistance there, and the balance below is made on the route itself.
-create_ndr -name clk_trunk_2w2s -spacing {M5:M7 *2} -width {M5:M7 *2}
+# ones once routed. Double width and spacing on M6 and M7 halve the
+# trunk's resistance there, and the balance below is made on the route
+# itself. M5 keeps double spacing at the single width: the trunk only
+# drops through it to its buffers, and with the double width there the
+# detailed routing of run T10 ended with 120 Rect Only violations on M5,
+# all on trunk nets (top flow 7).
+create_ndr -name clk_trunk_2w2s -spacing {M5:M7 *2} -width {M6:M7 *2}
 foreach net [$block getNets] {
   if {[string match clk_trunk_* [$net getName]] || [string match clk_*_delay_*_net [$net getName]]} {
     assign_ndr -ndr clk_trunk_2w2s -net [$net getName]
@@ -89,6 +93,52 @@ proc mark_long_nets {} {
 proc unmark_long_nets {marked} {
   foreach net $marked { $net setSigType SIGNAL }
 }
+
+# ---------------------------------------------------------------------------
+# Stubs at the partition inputs of long nets
+# ---------------------------------------------------------------------------
+
+# A net with a partition pin keeps the signal layers (above), and the
+# router put such hops of the side bus and the descriptor bus on M2 at 46
+# ohm/um: the side bus into u_channel_0 read -123.7 ps at SS in run T10.
+# Each partition input on a net over long_net_span um is given a buffer
+# of its own 1.5 um below its pin, so that the long net itself has no
+# partition pin and reaches the clock layers, and only the short stub
+# keeps the signal layers. On T10's tree this took global routing TNS at
+# SS from -29,028.5 to -4,340.1 ps (top flow 7, trial S1).
+proc partition_stubs {} {
+  set block [ord::get_db_block]
+  set span [expr {round($::long_net_span * [$block getDbUnitsPerMicron])}]
+  set count 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] <= $span && [$box dy] <= $span} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} { lappend pins $iterm }
+    }
+    if {[llength $pins]} { lappend nets [list $net $pins] }
+  }
+  foreach entry $nets {
+    lassign $entry net pins
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      set pin_box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+      set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - 1.5}]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $name] \
+        -location [list $x $y] -buffer_name partition_stub_$count -net_name partition_stub_${count}_net
+      incr count
+    }
+  }
+  puts "grt: $count partition inputs on long nets given a stub buffer"
+  detailed_placement
+  global_connect
+}
+partition_stubs
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -166,10 +216,23 @@ repair_timing -hold \
 use_lite_latency none
 global_connect
 detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The incremental window routed the nets that repair made or changed with
+# the signal layers, marked or not: on trial S1 of top flow 7 the
+# repeater hops of the descriptor bus and of channel_enable that repair
+# had rebuffered ran 100 to 215 um on M2, beside hops of the same nets on
+# M6. The closing route is therefore a whole one, with every long net of
+# the repaired netlist marked and the most critical third of the nets
+# routed by resistance, as in the first route. Pin access is found again
+# for the cells that legalization moved. On T10's tree with stubs, this
+# took the stage's setup at SS from -202.0 to -16.3 ps and its TNS from
+# -4,340.1 to -729.0 ps (top flow 8, trial R1).
+pin_access
 set long_nets [mark_long_nets]
 utl::teeFileBegin $reports/grt_overflow.rpt
-global_route -end_incremental -verbose -allow_congestion -congestion_iterations 100 \
-  -congestion_report_file $reports/grt_congestion_timing.rpt
+global_route -verbose -allow_congestion -resistance_aware -critical_nets_percentage 30 \
+  -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_timing.rpt
 utl::teeFileEnd
 unmark_long_nets $long_nets
 
