@@ -54,6 +54,43 @@ proc net_pins {net} {
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # ---------------------------------------------------------------------------
+# Long nets on the clock layers
+# ---------------------------------------------------------------------------
+
+# The global routing stage routes every signal net whose pins span more
+# than 60 um, and that has no partition pin, on the clock layers (M4 to
+# M7) by giving it the clock type for its routing passes. The incremental
+# route that closes a round reads a net's type when it routes it: on
+# T11's global routing, six such nets of 102 to 146 um, on M6 and M7,
+# whose drivers were moved by 5.4 um inside a window, were routed again
+# wholly on M2 when left unmarked, and on M4 when marked before the
+# window's end (top flow 8). The rule is the global routing stage's.
+set long_net_span 60.0
+proc mark_long_nets {} {
+  set block [ord::get_db_block]
+  set span [expr {round($::long_net_span * [$block getDbUnitsPerMicron])}]
+  set marked {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set on_partition 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set on_partition 1; break }
+    }
+    if {$on_partition} continue
+    set box [$net getTermBBox]
+    if {[$box dx] > $span || [$box dy] > $span} {
+      $net setSigType CLOCK
+      lappend marked $net
+    }
+  }
+  puts "eco: [llength $marked] signal nets over $::long_net_span um routed on the clock layers"
+  return $marked
+}
+proc unmark_long_nets {marked} {
+  foreach net $marked { $net setSigType SIGNAL }
+}
+
+# ---------------------------------------------------------------------------
 # Detailed routing of a round
 # ---------------------------------------------------------------------------
 
@@ -236,7 +273,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   incr total_changed [llength $changed]
   puts "eco: round $round routes [dict size $touched] nets again, [llength $changed] cells new, resized or moved, $swapped cells swapped in threshold voltage in place"
 
+  set long_nets [mark_long_nets]
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+  unmark_long_nets $long_nets
 
   eco_detailed_route
 
