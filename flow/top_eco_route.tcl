@@ -144,8 +144,12 @@ proc eco_detailed_route {} {
 # Routing the repaired nets moves their neighbours too: on channel flow run
 # 8 one round repaired setup to +11.0 ps on the first extraction and the
 # next extraction read -10.7 ps. A round is repeated until the extraction
-# meets setup and hold, three rounds at most, with a margin on both.
-set rounds 3
+# meets setup and hold, with a margin on both. At the top, a round's
+# extraction, repair and detailed routing take most of an hour, and the
+# stage makes one repair round and then the closing extraction (two
+# extractions), so that the lane with its sign-off run stays within about
+# six hours; what the closing extraction still misses is recorded.
+set rounds 2
 set eco_setup_margin [expr {2 * $::env(FLOW_SETUP_MARGIN)}]
 set spef $out/5_3_eco_input.spef
 set total_changed 0
