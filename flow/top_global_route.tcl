@@ -7,6 +7,26 @@ source [file dirname [info script]]/top_clock.tcl
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+
+# ---------------------------------------------------------------------------
+# Wire figures of the routed top
+# ---------------------------------------------------------------------------
+
+# The kit's layer figures, fitted on small blocks, read the top's long
+# nets far too fast: run T11 passed this stage at -104.4 ps and its first
+# extraction read -307.0 ps on the same long nets, which fill M6. These
+# are the figures of a least-squares fit of T11's extracted resistance and
+# capacitance on each routed net's wire length per layer (9,049 signal
+# nets with 20 um of wire or more; top flow 8, section 4.5). M3 keeps the
+# kit's resistance and M5 the kit's raised as M4's, since their fitted
+# figures take in the vias of short segments. The clock's trunk and groups, with
+# their own rules, are read with the same figures, which overstates them.
+set_layer_rc -layer M2 -resistance 0.0325 -capacitance 0.154
+set_layer_rc -layer M3 -resistance 0.0363 -capacitance 0.179
+set_layer_rc -layer M4 -resistance 0.0247 -capacitance 0.2225
+set_layer_rc -layer M5 -resistance 0.0232 -capacitance 0.224
+set_layer_rc -layer M6 -resistance 0.0142 -capacitance 0.265
+set_layer_rc -layer M7 -resistance 0.0133 -capacitance 0.134
 set_propagated_clock [all_clocks]
 
 unset_dont_use $slvt_cells
@@ -235,6 +255,44 @@ global_route -verbose -allow_congestion -resistance_aware -critical_nets_percent
   -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_timing.rpt
 utl::teeFileEnd
 unmark_long_nets $long_nets
+
+# ---------------------------------------------------------------------------
+# Sizing on the closing route
+# ---------------------------------------------------------------------------
+
+# The closing route gives the critical nets of its own moment the upper
+# layers, and paths that repair had left with margin came out short: the
+# read tracker's ID table read -104.4 ps in run T11 on the same cells
+# that read +1.5 ps on trial R1's route. Three rounds of setup repair by
+# sizing and threshold voltage alone (no new nets) follow, each on the
+# route as it stands and each closed by an incremental route with the long
+# nets marked; on T11's database they took -92.3 ps to -18.5 ps and TNS
+# from -29,178 to -33 ps (top flow 8, trial P2).
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing -spef_file $out/5_1_grt_sizing.spef
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/5_1_grt_sizing_$corner.spef
+  }
+  global_route -start_incremental
+  use_lite_latency ss
+  repair_timing -setup \
+    -setup_margin   $::env(FLOW_SETUP_MARGIN) \
+    -repair_tns     100 \
+    -max_passes     3 \
+    -skip_buffering \
+    -skip_buffer_removal \
+    -skip_gate_cloning
+  use_lite_latency none
+  detailed_placement
+  set long_nets [mark_long_nets]
+  global_route -end_incremental -allow_congestion
+  unmark_long_nets $long_nets
+  estimate_parasitics -global_routing
+  puts [format "grt: sizing round %d, setup %.1f ps at SS, TNS %.1f ps" $round \
+    [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max]]
+}
+file delete {*}[glob -nocomplain $out/5_1_grt_sizing*.spef]
 
 check_placement -verbose
 

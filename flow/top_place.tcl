@@ -83,40 +83,93 @@ foreach row [$block getRows] {
   if {[$box yMax] <= [$core yMin] + 30000} { lappend strip_rows [list [$box yMin] $row] }
 }
 set strip_rows [lmap entry [lsort -integer -index 0 $strip_rows] {lindex $entry 1}]
-set limit_row [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]
-set limit_box [$limit_row getBBox]
-set site_width [[$limit_row getSite] getWidth]
-# Cells already placed on the row (taps) are kept clear of.
-set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-  set box [$inst getBBox]
-  if {[$box yMin] < [$limit_box yMax] && [$box yMax] > [$limit_box yMin]} {
-    lappend taken [list [$box xMin] [$box xMax]]
-  }
-}
-set x [expr {[$limit_box xMin] + (([$core xMax] - [$core xMin]) * 43 / 100 / $site_width) * $site_width}]
-foreach flop $limit_flops {
-  set width [[$flop getMaster] getWidth]
-  while {1} {
-    set clear 1
-    foreach span $taken {
-      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-        set clear 0
-        set x [expr {[$limit_box xMin] + (([lindex $span 1] - [$limit_box xMin] + $site_width - 1) / $site_width) * $site_width}]
-        break
-      }
+
+# Places flops side by side on a row from x (dbu) eastwards, clear of the
+# cells already placed on it (taps), and fixes them there.
+proc place_on_row {flops row x} {
+  set block [ord::get_db_block]
+  set row_box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend taken [list [$box xMin] [$box xMax]]
     }
-    if {$clear} break
   }
-  $flop setOrient    [$limit_row getOrient]
-  $flop setLocation  $x [$limit_box yMin]
-  $flop setPlacementStatus FIRM
-  lappend taken [list $x [expr {$x + $width}]]
-  set x [expr {$x + $width}]
+  foreach flop $flops {
+    set width [[$flop getMaster] getWidth]
+    while {1} {
+      set clear 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+          set x [expr {[$row_box xMin] + (([lindex $span 1] - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+          break
+        }
+      }
+      if {$clear} break
+    }
+    if {$x + $width > [$row_box xMax]} { error "top_place: row at [$row_box yMin] full" }
+    $flop setOrient    [$row getOrient]
+    $flop setLocation  $x [$row_box yMin]
+    $flop setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+  }
 }
+
+set limit_row [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]
+place_on_row $limit_flops $limit_row \
+  [expr {[[$limit_row getBBox] xMin] + ([$core xMax] - [$core xMin]) * 43 / 100}]
 puts [format "top_place: read_limit flops placed from x %.3f um on the row at y %.3f um" \
-  [ord::dbu_to_microns [lindex [[lindex $limit_flops 0] getLocation] 0]] [ord::dbu_to_microns [$limit_box yMin]]]
+  [ord::dbu_to_microns [lindex [[lindex $limit_flops 0] getLocation] 0]] \
+  [ord::dbu_to_microns [[$limit_row getBBox] yMin]]]
+
+# ---------------------------------------------------------------------------
+# Descriptor word register at the middle of the partitions
+# ---------------------------------------------------------------------------
+
+# The dispatcher sits at the west end beside the register file, and its
+# descriptor word register (desc_word, 32 flops) drives one bus into all
+# eight partitions. Left to the placer, the register stayed in the
+# dispatcher and the bus ran about 1,000 um to u_channel_7 in one cycle:
+# -202.0 ps at SS on global routing parasitics with stubs at the partition
+# inputs (top flow 7, trial S1), and -157.8 ps with the wire figures fitted
+# to run T11's extraction (top flow 8, trial C1). The register is placed
+# first, half way between the bus pins of u_channel_0 and u_channel_7, so
+# that the word selection before it and the bus after it each cross about
+# half of the strip in a cycle of their own: trial C2 then read -22.6 ps
+# into the register and no desc_word path among the 20 worst out of it.
+set word_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_dispatch.desc_word*_reg} $name] && ![string match *valid* $name]} {
+    lappend word_flops $inst
+  }
+}
+if {[llength $word_flops] != 32} {
+  error "top_place: found [llength $word_flops] desc_word flops, want 32"
+}
+set pin_x {}
+foreach partition {u_channel_0 u_channel_7} {
+  set iterm [[$block findInst $partition] findITerm {desc_word[0]}]
+  if {$iterm eq "NULL"} { error "top_place: no desc_word\[0\] on $partition" }
+  set box [$iterm getBBox]
+  lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set word_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+set word_flops [lsort -dictionary [lmap flop $word_flops {$flop getName}]]
+set word_flops [lmap name $word_flops {$block findInst $name}]
+# Sixteen flops a row, on two rows three quarters up the strip, nearer
+# the partitions' pins, from 12 um west of the middle.
+set upper [expr {[llength $strip_rows] * 3 / 4}]
+set start [expr {$word_x - 12 * [$block getDbUnitsPerMicron]}]
+place_on_row [lrange $word_flops 0 15]  [lindex $strip_rows $upper]              $start
+place_on_row [lrange $word_flops 16 31] [lindex $strip_rows [expr {$upper + 1}]] $start
+puts [format "top_place: desc_word flops placed from x %.3f um" [ord::dbu_to_microns $start]]
 
 # ---------------------------------------------------------------------------
 # Global placement
