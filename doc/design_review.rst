@@ -290,7 +290,11 @@ partition answers.
        (-12.0 ps) and tree stage (-34.7 ps) on the same pin, and its first
        extraction of the routed top before ECO repair (``rd_slot[0]`` of
        ``u_channel_0`` -164.1 ps, the worst endpoint, on repeater hops
-       left on M2)
+       left on M2); top run T11's first extraction (``rd_slot[5]`` of
+       ``u_channel_7`` -276.6 ps, with the long nets on M6) and top flow
+       trial C2 at global routing on fitted wire figures
+       (``u_channel_7/rd_valid`` -165.1 ps, the next side-bus path
+       -62.3 ps)
    * - W2
      - The same probe leaves the paths from ``axi_rid`` into the flops
        beside the port register (``axi_rready`` and the per-ID selects of
@@ -417,7 +421,8 @@ listed below.
        -47.4 ps after the tree on ``u_channel_7/rd_valid``, the worst
        endpoint of both stages; top run T10: -12.0 ps and -34.7 ps on the
        same pin, and -156.1 ps on ``u_channel_0/rd_valid`` at its first
-       extraction of the routed top, before ECO repair
+       extraction of the routed top, before ECO repair; top run T11:
+       -211.3 ps on ``u_channel_7/rd_valid`` at its first extraction
    * - Q2
      - The specification kept a 150 ps reserve for the read port paths
        while the read path and this review used 250 ps. The ECO costs

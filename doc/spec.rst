@@ -1122,7 +1122,10 @@ routing of top flow run T10 (RTL of commit ``fb42468``, die 1,172.016 x
 on the upper layers), beside those of run TM (RTL of commit ``7c170ea``)
 and of the ECO rehearsal on run TM's routed database. Run T9 (stage of
 commit ``1763787``) read 821 wires of the base and 1,406 with the read
-bus (74.4%) at x = 753.0 um.
+bus (74.4%) at x = 753.0 um, and run T11 (global routing stage of commit
+``f047807``, with the repaired netlist's long nets routed again on M4 to
+M7) 835 and 1,420 (75.2%) at x = 607.1 um, with 417 of the 441 signal
+tracks of M6 taken there.
 
 =========================================== ============== ============== ================
 Figure                                      T10, base with TM, base with  ECO rehearsal

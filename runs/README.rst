@@ -90,6 +90,12 @@ T10   top_flow_7         clock tree      -34.7     -40.5        +8.0     --     
 T10   top_flow_7         global route    -123.7    -29,028.5    +10.3    0          --      39,162     ``925c6d3``
 T10   top_flow_7         detailed route, -164.1    -104,361.4   -20.4    0          120     --         ``925c6d3``
                          extracted
+T11   top_flow_8         global route    -104.4    -39,254.0    +7.7     0          --      44,869     ``f047807``
+T11   top_flow_8         detailed route, -307.0    -178,534.2   -18.0    0          12      --         ``f047807``
+                         extracted
+TC2   top_flow_8         global route    -165.1    -862.3       +5.6     0          --      45,475     ``8af64dc``
+                         (trial, fitted
+                         wire figures)
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -107,6 +113,11 @@ differences are only partly the RTL's. T10's hold figures from the
 tree on are read with ``lite_clk``'s FF latency alone; its extracted
 line is the ECO stage's first extraction of the routed top, before any
 ECO repair, with 120 routing violations left by the router.
+T11 kept T10's placement and tree (their inputs were unchanged) and its
+hold figures are read in the same way. TC2 is a trial of the flow of
+commit ``8af64dc`` outside make (placement, tree and global routing from
+T11's scan database), timed on the wire figures fitted to T11's
+extraction, which read slower than the kit's figures of the other rows.
 
 3 Other records
 ===============
