@@ -324,3 +324,30 @@ reads through the partition's views (-287.3 ps), since it also times the
 paths inside the partitions against the late top clock. The summary of
 ``make signoff-checks`` reads 8 checks passed and 2 failed (clock, flat
 timing).
+
+8 Channel of run F9
+===================
+
+The channel's own checks were run on the routed channel of run F9 (the
+signed-off channel in ``build/tdma_channel``, its ``6_final.odb`` and
+``scan_chains.json``) with ``make check-targets-channel
+scan-flush-channel xprop-sim-channel check-scan-false-path
+CHECK_STAGE=route XPROP_STAGE=final``, at 2 threads, on the tree of
+commit ``f047807``:
+
+======================= ============== ================================================
+Check                   Result         Figures (run F9, ``6_final.odb``)
+======================= ============== ================================================
+Floorplan and scan      37 of 37 pass  utilization 48.9% of 14,848 um2, halos
+targets                                1.080 um, scan pins west and east on M4, 8
+                                       chains of 783 to 784 flops (6,271 SDFH)
+Scan flush              8 of 8 pass    1,040 shift cycles, 256 or 257 bits through
+                                       each chain, 91 s in Verilator
+Four-state simulation   6 of 6 pass    ``busy``, ``cpl_valid``, ``desc_take``,
+                                       ``req_valid``, ``spw_valid`` known from cycle
+                                       4, ``scan_out`` after the flush, 18 s
+Scan exception proof    3 of 3 pass    the functional mode's two scan exceptions
+======================= ============== ================================================
+
+The SLVT share, clock, and flat timing checks read both levels and were
+not run, since the top has no final stage on the revised RTL.

@@ -229,6 +229,39 @@ figure, and the wire's RC is 1.8 times the estimate's. The long nets'
 repeaters were placed and sized on the estimate, about 100 to 220 um
 apart, so each hop took 80 to 235 ps once extracted.
 
+4.6 ECO stage
+-------------
+
+The stage ran with one repair round and a closing extraction (commit
+``fadcab8``), the long nets marked for its incremental route (commit
+``22365cb``) and threshold voltage swaps kept in place (commit
+``f047807``). Its round on the first extraction:
+
+::
+
+    [INFO RSZ-0034] Found 389 slew violations.
+    [INFO RSZ-0038] Inserted 355 buffers in 389 nets.
+    [INFO RSZ-0094] Found 2355 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 2094 instances: 696 up, 7 up match, 0 down, 1391 VT
+    [INFO RSZ-0043] Swapped pins on 52 instances.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 866 hold buffers.
+    eco: round 1 routes 3305 nets again, 1674 cells new, resized or moved, 918 cells swapped in threshold voltage in place
+    eco: 6239 signal nets over 60.0 um routed on the clock layers
+
+Setup repair by sizing alone went from -276.6 to -207.3 ps on the
+round's own timing (worst ``u_channel_7/rd_slot[5]``), and hold from
+-27.0 to -0.7 ps. The round's detailed routing of the 3,305 nets swung
+between more and fewer violations in its first passes and then fell
+slowly: 39,832, 7,480, 47,001, 14,561, 53,373, 20,887, 19,500, 17,236,
+16,555 and 15,988 after its first ten passes (about 100 minutes), most of
+them shorts and end-of-line keep-outs on M2 and M4. Its M2 wire rose from
+99,967 um after the stage's input routing to 146,390 um. The stage was
+still routing when the work stopped, so T11 has no closing extraction,
+final stage or sign-off run. Why the round's nets crowd M2 and M4 (the
+long nets it routes again take M4 alone in the incremental route, section
+4.2) is to be traced before the next ECO stage.
+
 5 Trials for the next run
 =========================
 
@@ -261,6 +294,17 @@ T11's databases (6 threads, beside T11's ECO stage).
   (41 to 61 fF) take 95 to 147 ps each; the next is -62.3 ps
   (``rd_slot[4]`` into ``u_channel_7``). No path out of the ``desc_word``
   register is among the 20 worst, and into it the worst reads -22.6 ps.
+
+* C3 repeated C2 with repeater hops held to 120 um
+  (``repair_design -max_wire_length 120`` after placement and at global
+  routing). Placement read -0.9 ps and the tree -17.3 ps, but global
+  routing read -150.9 ps with TNS -7,723.8 ps and hold -11.7 ps: the
+  shorter hops made 7,527 long nets (C2: 6,135) and 2,570 more buffers
+  (47,645 cells), the first route needed extra passes for its overflow,
+  and the side bus into ``u_channel_7``, ``u_channel_6`` and
+  ``u_channel_0`` (``rd_meta``, ``rd_valid``, ``rd_slot``, 16 to 18
+  levels from ``u_spine.route_id`` and ``slot_id``) read -150.9 to
+  -67.6 ps. The setting was not taken.
 
 C2's settings are in the flow from commit ``8af64dc`` and have not yet run
 through detailed routing. The fitted figures describe T11's M6, where the
