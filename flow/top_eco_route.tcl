@@ -65,6 +65,13 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # whose drivers were moved by 5.4 um inside a window, were routed again
 # wholly on M2 when left unmarked, and on M4 when marked before the
 # window's end (top flow 8). The rule is the global routing stage's.
+# Marked alone, the incremental route put such nets mostly on M4: of 599
+# long nets whose drivers moved in one window on T11's global routing,
+# 37,071 um went on M4, 24,949 um on M6 and 4,091 um on M2. With the
+# route's resistance-aware option as well, 64,799 um went on M6, 1,339 um
+# on M4 and none on M2, as in the stage's first route. T11's ECO round,
+# routed without that option, left most of its 15,988 violations as
+# shorts and keep-outs on M2 and M4.
 set long_net_span 60.0
 proc mark_long_nets {} {
   set block [ord::get_db_block]
@@ -278,7 +285,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "eco: round $round routes [dict size $touched] nets again, [llength $changed] cells new, resized or moved, $swapped cells swapped in threshold voltage in place"
 
   set long_nets [mark_long_nets]
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+  global_route -end_incremental -allow_congestion -resistance_aware \
+    -congestion_report_file $reports/eco_congestion_$round.rpt
   unmark_long_nets $long_nets
 
   eco_detailed_route

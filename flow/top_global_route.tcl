@@ -286,7 +286,9 @@ for {set round 1} {$round <= 3} {incr round} {
   use_lite_latency none
   detailed_placement
   set long_nets [mark_long_nets]
-  global_route -end_incremental -allow_congestion
+  # Resistance-aware, so that long nets moved by legalization go back on
+  # M6 rather than M4 (top_eco_route.tcl, top flow 8).
+  global_route -end_incremental -allow_congestion -resistance_aware
   unmark_long_nets $long_nets
   estimate_parasitics -global_routing
   puts [format "grt: sizing round %d, setup %.1f ps at SS, TNS %.1f ps" $round \

@@ -139,6 +139,21 @@ marked inside the window (6,051 nets)       M4; no other net's guides
                                             changed, 273 ms
 =========================================== ==============================
 
+A fourth probe moved the drivers of 599 long nets (every tenth) by
+5.4 um in one window, all long nets marked, and summed the moved nets'
+guides per layer:
+
+=========================================== ==============================
+Window's closing route                      Guides of the 599 nets
+=========================================== ==============================
+marked                                      M4 37,071, M6 24,949, M2 4,091,
+                                            M5 1,587 um
+marked, clock layers M6 and M7 only         M6 35,003, M4 27,290, M2 3,837
+                                            um
+marked, ``-resistance_aware``               M6 64,799, M7 3,600, M4 1,339,
+                                            M2 0 um
+=========================================== ==============================
+
 The incremental route reads a net's type when it routes it, and marking
 inside the window makes no net dirty. The ECO stage now marks the long
 nets (the global routing stage's rule: over 60 um, no partition pin)
@@ -258,9 +273,12 @@ slowly: 39,832, 7,480, 47,001, 14,561, 53,373, 20,887, 19,500, 17,236,
 them shorts and end-of-line keep-outs on M2 and M4. Its M2 wire rose from
 99,967 um after the stage's input routing to 146,390 um. The stage was
 still routing when the work stopped, so T11 has no closing extraction,
-final stage or sign-off run. Why the round's nets crowd M2 and M4 (the
-long nets it routes again take M4 alone in the incremental route, section
-4.2) is to be traced before the next ECO stage.
+final stage or sign-off run. The round's incremental route was not
+resistance-aware, and the fourth probe of section 4.2 shows that such a
+route puts long nets moved in a window mostly on M4; the ECO stage and
+the sizing rounds of the global routing stage now close their windows
+with ``-resistance_aware`` (commit after ``032cc83``), which has not yet
+run in a stage.
 
 5 Trials for the next run
 =========================
