@@ -277,7 +277,7 @@ final stage or sign-off run. The round's incremental route was not
 resistance-aware, and the fourth probe of section 4.2 shows that such a
 route puts long nets moved in a window mostly on M4; the ECO stage and
 the sizing rounds of the global routing stage now close their windows
-with ``-resistance_aware`` (commit after ``032cc83``), which has not yet
+with ``-resistance_aware`` (commit ``dcba5a5``), which has not yet
 run in a stage.
 
 5 Trials for the next run
