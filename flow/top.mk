@@ -32,7 +32,12 @@ TOP_HOLD_MARGIN  := 10
 # The channel's GDS from its own flow
 CHANNEL_GDS := build/tdma_channel/6_final.gds
 
+# Threads of the top's stages, pinned because results repeat exactly only at
+# a fixed count: 11 beside the channel lane's sign-off at 4 fills the 15 cores.
+TOP_THREADS := 11
+
 TOP_ENV := \
+  FLOW_THREADS=$(TOP_THREADS) \
   FLOW_DESIGN=tdma \
   FLOW_OUT=$(TOP_OUT) \
   FLOW_TOP_LAYER=M7 \
@@ -147,7 +152,7 @@ $(TOP_OUT)/2_5_scan.odb: $(TOP_OUT)/scan.hash
 # Placement
 # ---------------------------------------------------------------------------
 
-$(TOP_OUT)/global.hash: private HASH_SETTINGS = $(TOP_PLACE_DENSITY)
+$(TOP_OUT)/global.hash: private HASH_SETTINGS = $(TOP_PLACE_DENSITY) $(TOP_THREADS)
 $(TOP_OUT)/global.hash: $(TOP_OUT)/2_5_scan.odb flow/top_place.tcl flow/common.tcl $(TOP_SDC_FILES)
 
 $(TOP_OUT)/3_1_global.odb: $(TOP_OUT)/global.hash
