@@ -110,8 +110,8 @@ Register            Bits     Use in cycle 1
 ``pin_valid``       1        ``axi_rvalid``
 ``pin_ready``       1        ``axi_rready`` of cycle 0, cleared at power-on
 ``table_id``        6        ID table advance and end of the read
-``route_id``        5 x 6    live, meta and channel for the side buses, one
-                             copy a bit
+``route_id``        9 x 6    delivery target of each channel and meta flag
+                             for the side buses, one copy a bit
 ``count_id``        5 x 6    live, meta and channel for the tracker's counts
                              and ``axi_rready``, one copy a bit
 ``slot_id``         6 x 6    staging slot for the side buses, one copy a bit
@@ -125,12 +125,20 @@ the end of a read, and synthesis removes its flop. It is checked only in
 simulation, where the tracker asserts that it agrees with the ``last`` flag
 of the head read on ``table_id``.
 
-The lookup in cycle 1 selects, by the registered ID, the live and meta flags,
-the channel and the staging slot of the ID's head read. These go out on the
-side buses in the same cycle, so their 64-to-1 selects, together with the
-fanout of the ID, sit in front of the ``rd_*`` budget of the partitions. Each
-selected bit has its own copy of the ID, so that each copy drives one select
-tree. The tracker's counts select the live, meta and channel state again
+The lookup in cycle 1 selects, by the registered ID, the delivery target,
+the meta flag and the staging slot of the ID's head read. These go out on
+the side buses in the same cycle, so their 64-to-1 selects, together with
+the fanout of the ID, sit in front of the ``rd_*`` budget of the partitions.
+Each selected bit has its own copy of the ID, so that each copy drives one
+select tree. The delivery target is an eight-bit register beside each head
+entry of the ID table, written from the same next state as the head's live
+flag and channel: the channel in one-hot form while the read is live, zero
+once it is stale or done. Bit c of the target selected by the ID, gated by
+the beat's valid and the delivery reset, is channel c's ``rd_valid``, so no
+channel decode sits behind the select. The table asserts in simulation that
+every valid head's target equals the decode of its live flag and channel,
+and the tracker that the target and meta flag on the side buses equal those
+that its counts select. The tracker's counts select the live, meta and channel state again
 from copies of their own, and the ID table's advance selects the slot again
 from its own copy, so that the lookups for the side buses drive nothing
 else. The copies are plain captures of ``axi_rid`` and carry ``keep``, so

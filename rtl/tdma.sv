@@ -480,11 +480,10 @@ module tdma
   logic                                    beat_valid;
   logic [AXI_ID_WIDTH-1:0]                 beat_id;
   logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_route_id;
-  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id;
+  logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id;
   logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0] beat_slot_id;
   logic                                    beat_last;
-  logic                                    beat_deliver;
-  logic [2:0]                              beat_channel;
+  logic [NUM_CHANNELS-1:0]                 beat_deliver;
   logic [SLOT_WIDTH-1:0]                   beat_slot;
   logic                                    beat_meta;
   logic [NUM_CHANNELS-1:0]                 rd_valid;
@@ -532,7 +531,6 @@ module tdma
     .beat_slot_id   (beat_slot_id),
     .beat_last      (beat_last),
     .beat_deliver   (beat_deliver),
-    .beat_channel   (beat_channel),
     .beat_slot      (beat_slot),
     .beat_meta      (beat_meta)
   );
@@ -553,7 +551,6 @@ module tdma
     .beat_slot_id   (beat_slot_id),
     .beat_last      (beat_last),
     .beat_deliver   (beat_deliver),
-    .beat_channel   (beat_channel),
     .beat_slot      (beat_slot),
     .beat_meta      (beat_meta),
     .rd_valid       (rd_valid),

@@ -21,13 +21,12 @@ module tdma_id_table
   input  logic                                      beat_valid,
   input  logic [AXI_ID_WIDTH-1:0]                   beat_id,
   input  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]   route_id,
-  input  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]   count_id,
+  input  logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0]   count_id,
   input  logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0]   slot_id,
   output logic                                      lookup_hit,
-  output logic                                      lookup_live,
+  output logic [NUM_CHANNELS-1:0]                   lookup_target,
   output logic                                      lookup_meta,
   output logic                                      lookup_last,
-  output logic [2:0]                                lookup_channel,
   output logic [SLOT_WIDTH-1:0]                     lookup_slot,
   output logic                                      count_live,
   output logic                                      count_meta,
@@ -45,9 +44,13 @@ module tdma_id_table
   // beat needs only a select by ID. head_slot is the slot of that beat and
   // head_last marks it as the read's last. The tail is the second read,
   // which AXI4 returns after the head. A live flag is never set without
-  // its valid flag.
+  // its valid flag. head_target holds the head's delivery target, the
+  // channel in one-hot form while the read is live and zero otherwise, so
+  // that each channel's side-bus valid is one bit selected by the ID with
+  // no decode behind the select.
   logic [NUM_READ_IDS-1:0]                  head_valid;
   logic [NUM_READ_IDS-1:0]                  head_live;
+  logic [NUM_READ_IDS-1:0][NUM_CHANNELS-1:0] head_target;
   logic [NUM_READ_IDS-1:0]                  head_meta;
   logic [NUM_READ_IDS-1:0]                  head_last;
   logic [NUM_READ_IDS-1:0][2:0]             head_channel;
@@ -68,20 +71,23 @@ module tdma_id_table
   logic [NUM_READ_IDS-1:0] head_done;
   logic [NUM_READ_IDS-1:0] head_advance;
 
-  // Each looked-up bit has its own copy of the ID. The tracker's counts and
-  // the table's own advance select again, so that the lookup drives only
-  // the side buses.
+  // Each looked-up bit has its own copy of the ID: one for each channel's
+  // target bit and one for the meta flag. The tracker's counts and the
+  // table's own advance select again, so that the lookup drives only the
+  // side buses.
   assign lookup_hit  = beat_valid & head_valid[beat_id];
   assign lookup_last = head_last[beat_id];
-  assign lookup_live = head_live[route_id[0]];
-  assign lookup_meta = head_meta[route_id[1]];
+  assign lookup_meta = head_meta[route_id[NUM_CHANNELS]];
   assign count_live  = head_live[count_id[0]];
   assign count_meta  = head_meta[count_id[1]];
   assign read_done   = lookup_hit & lookup_last;
 
+  for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_target_bit
+    assign lookup_target[ch] = head_target[route_id[ch]][ch];
+  end
+
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_channel_bit
-    assign lookup_channel[bit_index] = head_channel[route_id[2 + bit_index]][bit_index];
-    assign count_channel[bit_index]  = head_channel[count_id[2 + bit_index]][bit_index];
+    assign count_channel[bit_index] = head_channel[count_id[2 + bit_index]][bit_index];
   end
 
   for (genvar bit_index = 0; bit_index < SLOT_WIDTH; bit_index++) begin : g_slot_bit
@@ -111,6 +117,7 @@ module tdma_id_table
   logic [NUM_READ_IDS-1:0]                  tail_two_d;
   logic [NUM_READ_IDS-1:0][2:0]             tail_channel_d;
   logic [NUM_READ_IDS-1:0][SLOT_WIDTH-1:0]  tail_slot_d;
+  logic [NUM_READ_IDS-1:0][NUM_CHANNELS-1:0] head_target_d;
 
   always_comb begin
     head_valid_d   = head_valid;
@@ -171,6 +178,11 @@ module tdma_id_table
       head_live_d = '0;
       tail_live_d = '0;
     end
+
+    // The target follows the head's next live flag and channel.
+    for (int id = 0; id < NUM_READ_IDS; id++) begin
+      head_target_d[id] = head_live_d[id] ? (NUM_CHANNELS'(1) << head_channel_d[id]) : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -185,6 +197,7 @@ module tdma_id_table
 
   always_ff @(posedge clk) begin
     head_live    <= head_live_d;
+    head_target  <= head_target_d;
     head_meta    <= head_meta_d;
     head_last    <= head_last_d;
     head_channel <= head_channel_d;
@@ -210,6 +223,10 @@ module tdma_id_table
         else $error("id table: third read on ID %0d", push_id);
       assert (!(|(head_live & ~head_valid)) && !(|(tail_live & ~tail_valid)))
         else $error("id table: live read on an idle entry");
+      for (int id = 0; id < NUM_READ_IDS; id++) begin
+        assert (!(head_valid[id] && head_target[id] != (head_live[id] ? (NUM_CHANNELS'(1) << head_channel[id]) : NUM_CHANNELS'(0))))
+          else $error("id table: delivery target of ID %0d differs from its live flag and channel", id);
+      end
     end
   end
 

@@ -44,7 +44,7 @@ package tdma_pkg;
   localparam int NUM_READ_IDS     = 64;
   localparam int MAX_READS        = 128;
   localparam int OWED_BEAT_WIDTH  = 7;
-  localparam int ROUTE_BITS       = 5;
+  localparam int ROUTE_BITS       = NUM_CHANNELS + 1;
   localparam int REG_ID_VALUE     = 32'h5444_4D41;
 
   // ---- channel ------------------------------------------------------------
@@ -62,5 +62,8 @@ package tdma_pkg;
   localparam int GROUP_MIN_BYTES    = 40;
   localparam int GROUP_MAX_BYTES    = 296;
   localparam int GROUP_BEATS_MAX    = 6;
+
+  // ---- read tracker counts ------------------------------------------------
+  localparam int COUNT_BITS         = 5;
 
 endpackage

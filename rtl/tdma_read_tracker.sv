@@ -51,11 +51,10 @@ module tdma_read_tracker
   input  logic                                    beat_valid,
   input  logic [AXI_ID_WIDTH-1:0]                 beat_id,
   input  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_route_id,
-  input  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id,
+  input  logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id,
   input  logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0] beat_slot_id,
   input  logic                                    beat_last,
-  output logic                                    beat_deliver,
-  output logic [2:0]                              beat_channel,
+  output logic [NUM_CHANNELS-1:0]                 beat_deliver,
   output logic [SLOT_WIDTH-1:0]                   beat_slot,
   output logic                                    beat_meta
 );
@@ -330,10 +329,9 @@ module tdma_read_tracker
   // ---- ID table ---------------------------------------------------------
 
   logic                                 lookup_hit;
-  logic                                 lookup_live;
+  logic [NUM_CHANNELS-1:0]              lookup_target;
   logic                                 lookup_meta;
   logic                                 lookup_last;
-  logic [2:0]                           lookup_channel;
   logic [SLOT_WIDTH-1:0]                lookup_slot;
   logic                                 count_live;
   logic                                 count_meta;
@@ -355,10 +353,9 @@ module tdma_read_tracker
     .count_id       (beat_count_id),
     .slot_id        (beat_slot_id),
     .lookup_hit     (lookup_hit),
-    .lookup_live    (lookup_live),
+    .lookup_target  (lookup_target),
     .lookup_meta    (lookup_meta),
     .lookup_last    (lookup_last),
-    .lookup_channel (lookup_channel),
     .lookup_slot    (lookup_slot),
     .count_live     (count_live),
     .count_meta     (count_meta),
@@ -453,9 +450,10 @@ module tdma_read_tracker
   // counted but not delivered. The table clears every live flag on the
   // first edge of a core reset, so a beat taken on that edge is stale by
   // the time it is looked up. The gate takes its own copy of the reset,
-  // equal to rst_n on every edge, so that it can sit beside the gate.
-  assign beat_deliver = beat_valid & lookup_live & deliver_rst_n;
-  assign beat_channel = lookup_channel;
+  // equal to rst_n on every edge, so that it can sit beside the gate. The
+  // table's delivery target is zero for a stale read and one-hot in the
+  // read's channel otherwise, so each bit is one channel's valid.
+  assign beat_deliver = {NUM_CHANNELS{beat_valid & deliver_rst_n}} & lookup_target;
   assign beat_slot    = lookup_slot;
   assign beat_meta    = lookup_meta;
 
@@ -546,7 +544,7 @@ module tdma_read_tracker
   always_ff @(posedge clk) begin
     if (power_on_rst_n) begin
       assert (!(lookup_hit && beat_last != lookup_last)) else $error("tracker: rlast disagrees with the read on ID %0d", beat_id);
-      assert (!(beat_valid && {count_live, count_meta, count_channel} != {lookup_live, lookup_meta, lookup_channel}))
+      assert (!(beat_valid && {count_meta, (count_live ? (NUM_CHANNELS'(1) << count_channel) : NUM_CHANNELS'(0))} != {lookup_meta, lookup_target}))
         else $error("tracker: lookups for the counts and the buses differ on ID %0d", beat_id);
       assert (!(issue && ar_full[ar_write_ptr])) else $error("tracker: read issued into a full AR entry");
       assert (axi_arvalid == ar_full[ar_read_ptr]) else $error("tracker: axi_arvalid differs from the AR entry at the read pointer");

@@ -20,13 +20,12 @@ module tdma_spine
   output logic                                    beat_valid,
   output logic [AXI_ID_WIDTH-1:0]                 beat_id,
   output logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_route_id,
-  output logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id,
+  output logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id,
   output logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0] beat_slot_id,
   output logic                                    beat_last,
 
   // lookup result from the tracker
-  input  logic                                    beat_deliver,
-  input  logic [2:0]                              beat_channel,
+  input  logic [NUM_CHANNELS-1:0]                 beat_deliver,
   input  logic [SLOT_WIDTH-1:0]                   beat_slot,
   input  logic                                    beat_meta,
 
@@ -64,15 +63,16 @@ module tdma_spine
     rd_data   <= axi_rdata;
   end
 
-  // The slot, channel, meta and live lookups by the registered ID leave on
-  // the side buses in the same cycle, within the partitions' rd_* budget.
-  // Each looked-up bit takes its own copy of the ID, so that no copy drives
-  // more than one 64-to-1 select, and the tracker's counts and the ID
-  // table's advance select again from copies of their own. keep stops
-  // synthesis from merging the copies.
+  // The slot, meta and delivery-target lookups by the registered ID leave
+  // on the side buses in the same cycle, within the partitions' rd_*
+  // budget. Each looked-up bit takes its own copy of the ID, so that no
+  // copy drives more than one 64-to-1 select (one copy for each channel's
+  // target bit, one for the meta flag, one for each slot bit), and the
+  // tracker's counts and the ID table's advance select again from copies
+  // of their own. keep stops synthesis from merging the copies.
   (* keep *) logic [AXI_ID_WIDTH-1:0]                  table_id;
   (* keep *) logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]  route_id;
-  (* keep *) logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]  count_id;
+  (* keep *) logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0]  count_id;
   (* keep *) logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0]  slot_id;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -84,7 +84,7 @@ module tdma_spine
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    count_id <= {ROUTE_BITS{axi_rid}};
+    count_id <= {COUNT_BITS{axi_rid}};
   end
 
   (* keep *) always_ff @(posedge clk) begin
@@ -99,7 +99,7 @@ module tdma_spine
 
   // ---- buses ------------------------------------------------------------
 
-  assign rd_valid = beat_deliver ? (NUM_CHANNELS'(1) << beat_channel) : '0;
+  assign rd_valid = beat_deliver;
   assign rd_meta  = beat_meta;
   assign rd_slot  = beat_slot;
   assign rd_err   = beat_resp != 2'b00;
@@ -108,7 +108,7 @@ module tdma_spine
 
   always_ff @(posedge clk) begin
     if (power_on_rst_n) begin
-      assert (route_id == {ROUTE_BITS{table_id}} && count_id == {ROUTE_BITS{table_id}} && slot_id == {SLOT_WIDTH{table_id}})
+      assert (route_id == {ROUTE_BITS{table_id}} && count_id == {COUNT_BITS{table_id}} && slot_id == {SLOT_WIDTH{table_id}})
         else $error("spine: copies of the beat ID disagree");
     end
   end
