@@ -115,6 +115,76 @@ proc unmark_long_nets {marked} {
 }
 
 # ---------------------------------------------------------------------------
+# Detoured nets
+# ---------------------------------------------------------------------------
+
+# Where the strip's centre is full, the router takes a marked net around
+# it on the clock layers: on the delivery-target RTL (top flow 9, trials
+# R2 and R2b) the nets whose route exceeded three times their pin box's
+# half perimeter plus 100 um grew from 7 after the first route and 14
+# after the closing route to 33 after the three sizing rounds, the worst
+# 629 um of route for a 92 um net, and one of them put 786 ps on the
+# stage's worst path. After each route below, such nets are routed again
+# in an incremental window of their own as plain signal nets, so that
+# the router may take M2 and M3 across the crowded stretch. The router
+# reroutes in a window only the nets it sees change, so each net is
+# rebuilt under its own name with the same pins. Nets with a port or a
+# dont_touch flag are left as they are.
+set detour_factor 3.0
+set detour_extra_um 100.0
+proc net_route_um {net} {
+  set total 0
+  foreach length [grt::route_layer_lengths $net] { set total [expr {$total + $length}] }
+  return [ord::dbu_to_microns $total]
+}
+proc detoured_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    set hpwl [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set route [net_route_um $net]
+    if {$route > $::detour_factor * $hpwl + $::detour_extra_um} {
+      lappend found [list $net $route $hpwl]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+proc describe_detours {found} {
+  if {![llength $found]} { return "0 nets" }
+  lassign [lindex $found 0] net route hpwl
+  return [format "%d nets, worst %s with %.0f um of route for %.0f um of pin box" \
+    [llength $found] [$net getName] $route $hpwl]
+}
+proc reroute_detours {label} {
+  set found [detoured_nets]
+  set line "$label: [describe_detours $found]"
+  set rebuilt 0
+  if {[llength $found]} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach entry $found {
+      set net [lindex $entry 0]
+      if {[$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+      set name [$net getName]
+      set iterms [$net getITerms]
+      foreach iterm $iterms { $iterm disconnect }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      foreach iterm $iterms { $iterm connect $net }
+      incr rebuilt
+    }
+    global_route -end_incremental -allow_congestion -resistance_aware
+    append line "; $rebuilt routed again as signal nets: [describe_detours [detoured_nets]] left"
+  }
+  puts "grt: $line"
+  set file [open $::reports/grt_detours.rpt a]
+  puts $file $line
+  close $file
+}
+file delete $reports/grt_detours.rpt
+
+# ---------------------------------------------------------------------------
 # Stubs at the partition inputs of long nets
 # ---------------------------------------------------------------------------
 
@@ -255,6 +325,7 @@ global_route -verbose -allow_congestion -resistance_aware -critical_nets_percent
   -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_timing.rpt
 utl::teeFileEnd
 unmark_long_nets $long_nets
+reroute_detours "closing route"
 
 # ---------------------------------------------------------------------------
 # Sizing on the closing route
@@ -290,6 +361,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # M6 rather than M4 (top_eco_route.tcl, top flow 8).
   global_route -end_incremental -allow_congestion -resistance_aware
   unmark_long_nets $long_nets
+  reroute_detours "sizing round $round"
   estimate_parasitics -global_routing
   puts [format "grt: sizing round %d, setup %.1f ps at SS, TNS %.1f ps" $round \
     [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max]]
