@@ -47,14 +47,15 @@ left 24 lines of slew misses, mostly scan inputs of the request hops
 1.1 Detailed routing
 --------------------
 
-The route ran its 20 passes in 3 h 25 min, against 130 min for T11 at 8
-threads. Its first passes went as T11's (40,318 violations after pass 0,
+The route's log read 236 violations after pass 19, 3 h 25 min after the
+stage began, against 130 min for all of T11's passes at 8 threads. The
+work then stopped with the route stage still running, so its last count,
+its antenna step and its database are not known. Its first passes went as T11's (40,318 violations after pass 0,
 13,589 after pass 1, 1,125 after pass 9), but from pass 13 on each pass
 ran on one or two threads (cpu time equal to elapsed time, 11 to 22 min a
 pass) while the count fell slowly: 449, 385, 340, 337, 337 and 236 after
 pass 19. Four cores were used by the trials below for most of this time.
-The ECO stage, the final stage and sign-off of T12 had not run when the
-work stopped, so T12 has no extraction and no sign-off figures.
+T12 has no extraction and no sign-off figures.
 
 2 The worst paths at global routing
 ===================================
