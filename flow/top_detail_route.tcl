@@ -15,9 +15,13 @@ file mkdir $reports
 # ends in a database, whose violations the result below reports.
 set route_passes 20
 
+# The last passes of run T12 took 11 to 22 minutes each on one or two
+# threads, with no record of where their few hundred violations sat, so
+# the violations are also written every fifth pass.
 detailed_route \
-  -output_drc      $reports/route_drc.rpt \
-  -droute_end_iter $route_passes \
+  -output_drc           $reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter      $route_passes \
   -verbose 1
 
 # ---------------------------------------------------------------------------
