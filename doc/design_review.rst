@@ -476,3 +476,67 @@ listed below.
        handshake behind four beats in a row, which a tracker without
        ``owed_added`` in ``y_owed`` takes onto 6 staging writes);
        ``test=contention``; read pipeline model (fault 5)
+
+6 Findings of the delivery-target review
+========================================
+
+The delivery target of commit ``0ea2428`` (Laberge-TDMA read path, section
+2.2) changes how ``rd_valid`` is formed, so it was reviewed as the
+revision of section 5 was. The review read the requirements and the read
+path, and traced seven cases cycle by cycle through the old and the new
+RTL: a one-beat read, a two-beat read, a head finishing while its ID is
+pushed again, a push beside a beat on another ID, a core reset with reads
+in flight (a beat taken on the reset's first edge included), power-on, and
+any way for the target to differ from its live flag and channel. In each
+case the new RTL delivers the same beats to the same channel in the same
+cycle. Beside the project's bench, the review ran a k-induction proof of
+the table's outputs against the old decode, an old-against-new four-state
+simulation of the tracker and spine over 88,000 random cycles with 81 core
+resets, and three planted faults, all on rewritten copies outside the
+repository, which are not part of the project's checks. Its findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The change adds 512 flops without reset and a decode on the ID
+       table's next state, which is already among the worst endpoints, and
+       its only flow trial (R2) was set by detoured nets, so its gain on
+       ``rd_valid`` is not yet shown.
+     - medium
+     - Measured on the next top run against T12 (``rd_valid`` into
+       ``u_channel_7`` at -142.0 ps at global routing, the table's next
+       state at -39 to -63 ps); the change is reverted if it gains little.
+     - top run T13 (top flow 10)
+   * - D2
+     - The count side could select target bits as well, with nine count
+       copies, and the head's live flag and channel could then go, which
+       would halve the added state and take the channel compare out of the
+       ``axi_rready`` path.
+     - low
+     - Not done. The count side and ``axi_rready`` are left as they are
+       until D1 is measured.
+     - none
+   * - D3
+     - The read path's cost and pin-path figures (sections 8.5 and 8.6)
+       describe the revision before the target.
+     - low
+     - Section 8.8 of the read path gives the target's cost and marks
+       sections 8.5 and 8.6 as figures of the earlier revision.
+     - read path, section 8.8
+   * - D4
+     - The spine's assertion that the ID copies agree fails in four-state
+       simulation whenever ``axi_rid`` is X with no beat in the register,
+       as it did before the target. The bench runs two-state and does not
+       see it.
+     - low
+     - The assertion compares the copies with case equality, so copies
+       that are all X agree and a copy that differs still fails.
+     - bench (two-state only)

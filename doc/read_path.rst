@@ -137,11 +137,11 @@ once it is stale or done. Bit c of the target selected by the ID, gated by
 the beat's valid and the delivery reset, is channel c's ``rd_valid``, so no
 channel decode sits behind the select. The table asserts in simulation that
 every valid head's target equals the decode of its live flag and channel,
-and the tracker that the target and meta flag on the side buses equal those
-that its counts select. The tracker's counts select the live, meta and channel state again
-from copies of their own, and the ID table's advance selects the slot again
-from its own copy, so that the lookups for the side buses drive nothing
-else. The copies are plain captures of ``axi_rid`` and carry ``keep``, so
+and the tracker that the target and meta flag on the side buses equal
+those that its counts select. The tracker's counts select the live, meta
+and channel state again from copies of their own, and the ID table's
+advance selects the slot again from its own copy, so that the lookups for
+the side buses drive nothing else. The copies are plain captures of ``axi_rid`` and carry ``keep``, so
 synthesis keeps them as separate registers under their own names.
 
 2.3 AR output register
@@ -956,6 +956,9 @@ rule.
 8.5 Cost
 --------
 
+The figures of this section and the next are those of the revision of
+commit ``85546ed``, before the delivery target of section 8.8.
+
 The third entry adds to each channel one 512-bit data register with its
 6-bit slot and error bit, and widens the staging write select from four
 256-bit halves to six. Synthesis with the flow's script at SS gives the
@@ -1079,3 +1082,44 @@ listed below.
        and Q2, and the fault of Q2 under a ``READ_LIMIT`` of 4 (commit
        ``46278dd``).
        ``test=workload`` fails below 950 read beats per 1,000 cycles.
+
+8.8 Delivery target
+-------------------
+
+In the placed and routed top, ``rd_valid`` into the far partitions stayed
+the worst side-bus path: the 64-to-1 selects of the live flag and the
+three channel bits by their ID copies, and the decode of the channel
+behind them, took 374 ps before the wire (run T12 at global routing,
+-142.0 ps into ``u_channel_7``). Commit ``0ea2428`` moves the decode in
+front of the register. Each head entry of the ID table holds an eight-bit
+delivery target beside its live flag and channel, and each channel's
+``rd_valid`` is one bit selected by its own ID copy (section 2.2). The
+changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Place
+     - Change
+   * - ``tdma_id_table``
+     - ``head_target`` (64 x 8 flops without reset), loaded on every edge
+       with the one-hot channel of the head's next state while it is live
+       and zero otherwise. ``lookup_target`` replaces the live and channel
+       lookups. An assertion holds every valid head's target to its live
+       flag and channel.
+   * - ``tdma_read_tracker``
+     - ``beat_deliver`` is eight bits, the target gated by the beat's valid
+       and the delivery reset. The comparison of the side-bus lookups with
+       the counts' lookups compares the target with the decode of the
+       counts' live flag and channel.
+   * - ``tdma_spine``
+     - Nine ID copies for the side buses (one per channel and one for the
+       meta flag) and five for the counts, 21 in all with ``table_id`` and
+       the six slot copies. ``rd_valid`` is ``beat_deliver``.
+
+The top's synthesis counts 27,141 cells and 6,101 flops, against 25,365
+cells before. The target adds 512 flops and the four more ID copies 24.
+The bench gives the same 13,946 cycles and 986 read beats per kcycle as
+before, and a target whose channel is planted off by one fails all 12 of
+its runs.

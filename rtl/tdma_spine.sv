@@ -108,7 +108,7 @@ module tdma_spine
 
   always_ff @(posedge clk) begin
     if (power_on_rst_n) begin
-      assert (route_id == {ROUTE_BITS{table_id}} && count_id == {COUNT_BITS{table_id}} && slot_id == {SLOT_WIDTH{table_id}})
+      assert (route_id === {ROUTE_BITS{table_id}} && count_id === {COUNT_BITS{table_id}} && slot_id === {SLOT_WIDTH{table_id}})
         else $error("spine: copies of the beat ID disagree");
     end
   end
