@@ -96,6 +96,20 @@ T11   top_flow_8         detailed route, -307.0    -178,534.2   -18.0    0      
 TC2   top_flow_8         global route    -165.1    -862.3       +5.6     0          --      45,475     ``8af64dc``
                          (trial, fitted
                          wire figures)
+T12   top_flow_9         placement       -12.5     -12.8        --       --         --      34,649     ``9f05042``
+T12   top_flow_9         clock tree      -46.3     -59.5        +6.5     --         --      39,168     ``9f05042``
+T12   top_flow_9         global route    -142.0    -935.5       +5.0     0          --      45,475     ``9f05042``
+T12   top_flow_9         detailed route, --        --           --       --         236     --         ``9f05042``
+                         stopped                                                    (pass
+                                                                                    19)
+TH1   top_flow_9         global route    -115.6    -7,711.1     --       0          --      --         ``9f05042``
+                         (trial, 80 um                                                                 and a probe
+                         hops)                                                                         script
+TR2   top_flow_9         placement       0.0       0            --       --         --      --         ``0ea2428``
+                         (trial, delivery                                                              (same RTL,
+                         target RTL)                                                                   side branch)
+TR2   top_flow_9         clock tree      0.0       0            +8.3     --         --      --         ``0ea2428``
+TR2   top_flow_9         global route    -742.1    -1,116,713   --       0          --      --         ``0ea2428``
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -118,6 +132,12 @@ hold figures are read in the same way. TC2 is a trial of the flow of
 commit ``8af64dc`` outside make (placement, tree and global routing from
 T11's scan database), timed on the wire figures fitted to T11's
 extraction, which read slower than the kit's figures of the other rows.
+T12 on, the rows are timed on the same fitted figures. T12's detailed
+route had reached pass 19 (236 violations) when the work stopped. TH1 and
+TR2 are trials outside make at 2 to 4 threads: TH1 cut the long hops on
+T12's tree, and TR2 ran the delivery-target RTL, later committed as
+``0ea2428``, from synthesis, on the flow of ``9f05042``; its global
+routing figure is set by detoured nets (top flow 9, section 3).
 
 3 Other records
 ===============
