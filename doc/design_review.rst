@@ -516,14 +516,16 @@ listed below.
        state at -39 to -63 ps); the change is reverted if it gains little.
      - top run T13 (top flow 10)
    * - D2
-     - The count side could select target bits as well, with nine count
-       copies, and the head's live flag and channel could then go, which
-       would halve the added state and take the channel compare out of the
-       ``axi_rready`` path.
+     - The count side could select target bits as well, and the head's
+       live flag and channel could then go, which would halve the added
+       state and take the channel compare out of the ``axi_rready`` path.
      - low
-     - Not done. The count side and ``axi_rready`` are left as they are
-       until D1 is measured.
-     - none
+     - The counts now take each channel's data beat from the side bus's
+       own target bit and meta flag (read path, section 8.8), which takes
+       the compare out of the ``axi_rready`` path and removes the counts'
+       five selects. The live flag and channel stay, since the next state
+       of the table and of its tail needs them.
+     - bench; a planted data beat that ignores the meta flag (section 8.8)
    * - D3
      - The read path's cost and pin-path figures (sections 8.5 and 8.6)
        describe the revision before the target.

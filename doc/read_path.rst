@@ -112,8 +112,6 @@ Register            Bits     Use in cycle 1
 ``table_id``        6        ID table advance and end of the read
 ``route_id``        9 x 6    delivery target of each channel and meta flag
                              for the side buses, one copy a bit
-``count_id``        5 x 6    live, meta and channel for the tracker's counts
-                             and ``axi_rready``, one copy a bit
 ``slot_id``         6 x 6    staging slot for the side buses, one copy a bit
 ``beat_resp``       2        ``rd_err``
 ``rd_data``         512      side buses
@@ -137,11 +135,10 @@ once it is stale or done. Bit c of the target selected by the ID, gated by
 the beat's valid and the delivery reset, is channel c's ``rd_valid``, so no
 channel decode sits behind the select. The table asserts in simulation that
 every valid head's target equals the decode of its live flag and channel,
-and the tracker that the target and meta flag on the side buses equal
-those that its counts select. The tracker's counts select the live, meta
-and channel state again from copies of their own, and the ID table's
-advance selects the slot again from its own copy, so that the lookups for
-the side buses drive nothing else. The copies are plain captures of ``axi_rid`` and carry ``keep``, so
+and the tracker that the selected target names at most one channel. The
+tracker's counts and ``axi_rready`` take each channel's data beat from the
+same target bit and meta flag as the side buses, and the ID table's
+advance selects the slot again from its own copy. The copies are plain captures of ``axi_rid`` and carry ``keep``, so
 synthesis keeps them as separate registers under their own names.
 
 2.3 AR output register
@@ -1110,16 +1107,27 @@ changes are listed below.
        flag and channel.
    * - ``tdma_read_tracker``
      - ``beat_deliver`` is eight bits, the target gated by the beat's valid
-       and the delivery reset. The comparison of the side-bus lookups with
-       the counts' lookups compares the target with the decode of the
-       counts' live flag and channel.
+       and the delivery reset. Each channel's data beat for the counts and
+       ``axi_rready`` is its ``beat_deliver`` bit without the meta flag, so
+       the counts' own lookups of live flag, meta flag and channel, and
+       their five ID copies, are gone. An assertion holds the selected
+       target to at most one channel.
    * - ``tdma_spine``
      - Nine ID copies for the side buses (one per channel and one for the
-       meta flag) and five for the counts, 21 in all with ``table_id`` and
-       the six slot copies. ``rd_valid`` is ``beat_deliver``.
+       meta flag), 16 in all with ``table_id`` and the six slot copies.
+       ``rd_valid`` is ``beat_deliver``.
 
-The top's synthesis counts 27,141 cells and 6,101 flops, against 25,365
-cells before. The target adds 512 flops and the four more ID copies 24.
+In the first version of the change the counts kept their own five ID
+copies and selects, and the top's synthesis counted 27,141 cells and
+6,101 flops against 25,365 cells before. Its first route at the top (run
+T13) had not removed its overflow after 35 extra passes, with the last
+congestion at x = 505 um in the strip, inside the ID table, when the
+router stopped on GRT-0183. Taking the counts' data beats from the
+targets removes five 64-to-1 selects and their 30 ID copy flops, and the
+select trees now take 576 inputs (512 target bits and 64 meta flags)
+against 640 before the change (live, meta and channel, each selected
+twice). The target adds 512 flops, and the ID copies 24 for the targets
+less 30 for the counts.
 The bench gives the same 13,946 cycles and 986 read beats per kcycle as
 before, and a target whose channel is planted off by one fails all 12 of
 its runs.

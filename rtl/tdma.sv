@@ -480,7 +480,6 @@ module tdma
   logic                                    beat_valid;
   logic [AXI_ID_WIDTH-1:0]                 beat_id;
   logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_route_id;
-  logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id;
   logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0] beat_slot_id;
   logic                                    beat_last;
   logic [NUM_CHANNELS-1:0]                 beat_deliver;
@@ -527,7 +526,6 @@ module tdma
     .beat_valid     (beat_valid),
     .beat_id        (beat_id),
     .beat_route_id  (beat_route_id),
-    .beat_count_id  (beat_count_id),
     .beat_slot_id   (beat_slot_id),
     .beat_last      (beat_last),
     .beat_deliver   (beat_deliver),
@@ -547,7 +545,6 @@ module tdma
     .beat_valid     (beat_valid),
     .beat_id        (beat_id),
     .beat_route_id  (beat_route_id),
-    .beat_count_id  (beat_count_id),
     .beat_slot_id   (beat_slot_id),
     .beat_last      (beat_last),
     .beat_deliver   (beat_deliver),

@@ -21,16 +21,12 @@ module tdma_id_table
   input  logic                                      beat_valid,
   input  logic [AXI_ID_WIDTH-1:0]                   beat_id,
   input  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]   route_id,
-  input  logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0]   count_id,
   input  logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0]   slot_id,
   output logic                                      lookup_hit,
   output logic [NUM_CHANNELS-1:0]                   lookup_target,
   output logic                                      lookup_meta,
   output logic                                      lookup_last,
   output logic [SLOT_WIDTH-1:0]                     lookup_slot,
-  output logic                                      count_live,
-  output logic                                      count_meta,
-  output logic [2:0]                                count_channel,
   output logic                                      read_done,
 
   // allocation
@@ -72,22 +68,15 @@ module tdma_id_table
   logic [NUM_READ_IDS-1:0] head_advance;
 
   // Each looked-up bit has its own copy of the ID: one for each channel's
-  // target bit and one for the meta flag. The tracker's counts and the
-  // table's own advance select again, so that the lookup drives only the
-  // side buses.
+  // target bit and one for the meta flag. The table's own advance selects
+  // again by its own copy.
   assign lookup_hit  = beat_valid & head_valid[beat_id];
   assign lookup_last = head_last[beat_id];
   assign lookup_meta = head_meta[route_id[NUM_CHANNELS]];
-  assign count_live  = head_live[count_id[0]];
-  assign count_meta  = head_meta[count_id[1]];
   assign read_done   = lookup_hit & lookup_last;
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_target_bit
     assign lookup_target[ch] = head_target[route_id[ch]][ch];
-  end
-
-  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_channel_bit
-    assign count_channel[bit_index] = head_channel[count_id[2 + bit_index]][bit_index];
   end
 
   for (genvar bit_index = 0; bit_index < SLOT_WIDTH; bit_index++) begin : g_slot_bit

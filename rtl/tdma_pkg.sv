@@ -63,7 +63,4 @@ package tdma_pkg;
   localparam int GROUP_MAX_BYTES    = 296;
   localparam int GROUP_BEATS_MAX    = 6;
 
-  // ---- read tracker counts ------------------------------------------------
-  localparam int COUNT_BITS         = 5;
-
 endpackage

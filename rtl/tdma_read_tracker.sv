@@ -51,7 +51,6 @@ module tdma_read_tracker
   input  logic                                    beat_valid,
   input  logic [AXI_ID_WIDTH-1:0]                 beat_id,
   input  logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_route_id,
-  input  logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id,
   input  logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0] beat_slot_id,
   input  logic                                    beat_last,
   output logic [NUM_CHANNELS-1:0]                 beat_deliver,
@@ -333,9 +332,6 @@ module tdma_read_tracker
   logic                                 lookup_meta;
   logic                                 lookup_last;
   logic [SLOT_WIDTH-1:0]                lookup_slot;
-  logic                                 count_live;
-  logic                                 count_meta;
-  logic [2:0]                           count_channel;
 
   tdma_id_table u_id_table (
     .clk            (clk),
@@ -350,16 +346,12 @@ module tdma_read_tracker
     .beat_valid     (beat_valid),
     .beat_id        (beat_id),
     .route_id       (beat_route_id),
-    .count_id       (beat_count_id),
     .slot_id        (beat_slot_id),
     .lookup_hit     (lookup_hit),
     .lookup_target  (lookup_target),
     .lookup_meta    (lookup_meta),
     .lookup_last    (lookup_last),
     .lookup_slot    (lookup_slot),
-    .count_live     (count_live),
-    .count_meta     (count_meta),
-    .count_channel  (count_channel),
     .read_done      (read_done),
     .id_empty       (id_empty),
     .id_single      (id_single)
@@ -470,7 +462,7 @@ module tdma_read_tracker
 
   always_comb begin
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
-      data_beat[ch] = beat_valid & count_live & deliver_rst_n & !count_meta & (count_channel == 3'(ch));
+      data_beat[ch] = beat_deliver[ch] & !lookup_meta;
       fill_d[ch]    = fill[ch] - 3'(fill[ch] != 3'd0) + (data_beat[ch] ? 3'd2 : 3'd0);
     end
   end
@@ -544,8 +536,7 @@ module tdma_read_tracker
   always_ff @(posedge clk) begin
     if (power_on_rst_n) begin
       assert (!(lookup_hit && beat_last != lookup_last)) else $error("tracker: rlast disagrees with the read on ID %0d", beat_id);
-      assert (!(beat_valid && {count_meta, (count_live ? (NUM_CHANNELS'(1) << count_channel) : NUM_CHANNELS'(0))} != {lookup_meta, lookup_target}))
-        else $error("tracker: lookups for the counts and the buses differ on ID %0d", beat_id);
+      assert ($onehot0(lookup_target)) else $error("tracker: delivery target of ID %0d names more than one channel", beat_id);
       assert (!(issue && ar_full[ar_write_ptr])) else $error("tracker: read issued into a full AR entry");
       assert (axi_arvalid == ar_full[ar_read_ptr]) else $error("tracker: axi_arvalid differs from the AR entry at the read pointer");
       assert (ar_select == {AR_GROUPS{ar_read_ptr}}) else $error("tracker: copies of the AR read pointer disagree");

@@ -20,7 +20,6 @@ module tdma_spine
   output logic                                    beat_valid,
   output logic [AXI_ID_WIDTH-1:0]                 beat_id,
   output logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0] beat_route_id,
-  output logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0] beat_count_id,
   output logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0] beat_slot_id,
   output logic                                    beat_last,
 
@@ -67,12 +66,11 @@ module tdma_spine
   // on the side buses in the same cycle, within the partitions' rd_*
   // budget. Each looked-up bit takes its own copy of the ID, so that no
   // copy drives more than one 64-to-1 select (one copy for each channel's
-  // target bit, one for the meta flag, one for each slot bit), and the
-  // tracker's counts and the ID table's advance select again from copies
-  // of their own. keep stops synthesis from merging the copies.
+  // target bit, one for the meta flag, one for each slot bit), and the ID
+  // table's advance selects again from a copy of its own. keep stops
+  // synthesis from merging the copies.
   (* keep *) logic [AXI_ID_WIDTH-1:0]                  table_id;
   (* keep *) logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]  route_id;
-  (* keep *) logic [COUNT_BITS-1:0][AXI_ID_WIDTH-1:0]  count_id;
   (* keep *) logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0]  slot_id;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -84,17 +82,12 @@ module tdma_spine
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    count_id <= {COUNT_BITS{axi_rid}};
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
     slot_id <= {SLOT_WIDTH{axi_rid}};
   end
 
   assign beat_valid    = pin_valid & pin_ready;
   assign beat_id       = table_id;
   assign beat_route_id = route_id;
-  assign beat_count_id = count_id;
   assign beat_slot_id  = slot_id;
 
   // ---- buses ------------------------------------------------------------
@@ -108,7 +101,7 @@ module tdma_spine
 
   always_ff @(posedge clk) begin
     if (power_on_rst_n) begin
-      assert (route_id === {ROUTE_BITS{table_id}} && count_id === {COUNT_BITS{table_id}} && slot_id === {SLOT_WIDTH{table_id}})
+      assert (route_id === {ROUTE_BITS{table_id}} && slot_id === {SLOT_WIDTH{table_id}})
         else $error("spine: copies of the beat ID disagree");
     end
   end
