@@ -100,7 +100,7 @@ proc mark_long_nets {} {
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} { set on_partition 1; break }
     }
-    if {$on_partition} continue
+    if {$on_partition || [dict exists $::plain_nets [$net getName]]} continue
     set box [$net getTermBBox]
     if {[$box dx] > $span || [$box dy] > $span} {
       $net setSigType CLOCK
@@ -112,6 +112,28 @@ proc mark_long_nets {} {
 }
 proc unmark_long_nets {marked} {
   foreach net $marked { $net setSigType SIGNAL }
+}
+
+# The router can still stop on GRT-0183 on a marked net with standard
+# cells alone: in run T13 a three-pin stub net stopped the first route in
+# its 35th extra pass. Such a net keeps the signal layers from then on,
+# and the route starts again, at most three times.
+set plain_nets [dict create]
+proc route_long_nets {log args} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set long_nets [mark_long_nets]
+    utl::teeFileBegin $log
+    set failed [catch {global_route {*}$args} message]
+    utl::teeFileEnd
+    unmark_long_nets $long_nets
+    if {!$failed} return
+    set text [read [set handle [open $log]]]
+    close $handle
+    if {![regexp {GRT-0183\] Net (\S+): heap underflow} $text - name]} { error $message }
+    dict set ::plain_nets $name 1
+    puts "grt: route attempt $attempt stopped on GRT-0183 at $name, which keeps the signal layers from now on"
+  }
+  error "top_global_route: the route still stopped on GRT-0183 after 3 attempts"
 }
 
 # ---------------------------------------------------------------------------
@@ -244,10 +266,8 @@ partition_stubs
 # and TNS -63,343 ps at SS after repair, most of it in the tracker's ID
 # table; with the most critical third, TNS was -14,643 ps (top flow 7).
 pin_access
-set long_nets [mark_long_nets]
-global_route -verbose -allow_congestion -resistance_aware -critical_nets_percentage 30 \
-  -congestion_report_file $reports/grt_congestion_markers.rpt
-unmark_long_nets $long_nets
+route_long_nets $reports/grt_first_route.rpt -verbose -allow_congestion -resistance_aware \
+  -critical_nets_percentage 30 -congestion_report_file $reports/grt_congestion_markers.rpt
 estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------
@@ -319,12 +339,9 @@ global_route -end_incremental -allow_congestion
 # took the stage's setup at SS from -202.0 to -16.3 ps and its TNS from
 # -4,340.1 to -729.0 ps (top flow 8, trial R1).
 pin_access
-set long_nets [mark_long_nets]
-utl::teeFileBegin $reports/grt_overflow.rpt
-global_route -verbose -allow_congestion -resistance_aware -critical_nets_percentage 30 \
-  -congestion_iterations 100 -congestion_report_file $reports/grt_congestion_timing.rpt
-utl::teeFileEnd
-unmark_long_nets $long_nets
+route_long_nets $reports/grt_overflow.rpt -verbose -allow_congestion -resistance_aware \
+  -critical_nets_percentage 30 -congestion_iterations 100 \
+  -congestion_report_file $reports/grt_congestion_timing.rpt
 reroute_detours "closing route"
 
 # ---------------------------------------------------------------------------
