@@ -520,12 +520,15 @@ listed below.
        live flag and channel could then go, which would halve the added
        state and take the channel compare out of the ``axi_rready`` path.
      - low
-     - The counts now take each channel's data beat from the side bus's
-       own target bit and meta flag (read path, section 8.8), which takes
-       the compare out of the ``axi_rready`` path and removes the counts'
-       five selects. The live flag and channel stay, since the next state
-       of the table and of its tail needs them.
-     - bench; a planted data beat that ignores the meta flag (section 8.8)
+     - Done. The counts take each channel's data beat from the side
+       bus's target bit, with a meta select of their own, which takes the
+       compare out of the ``axi_rready`` path and removes the counts' live
+       and channel selects, and the head keeps the target in place of its
+       live flag and channel (read path, section 8.8). The tail keeps its
+       live flag and channel.
+     - bench; planted faults: a data beat without the meta flag, a
+       promoted tail's target off by one channel, a target with two
+       channels, a target on an idle ID
    * - D3
      - The read path's cost and pin-path figures (sections 8.5 and 8.6)
        describe the revision before the target.

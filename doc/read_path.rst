@@ -110,8 +110,9 @@ Register            Bits     Use in cycle 1
 ``pin_valid``       1        ``axi_rvalid``
 ``pin_ready``       1        ``axi_rready`` of cycle 0, cleared at power-on
 ``table_id``        6        ID table advance and end of the read
-``route_id``        9 x 6    delivery target of each channel and meta flag
-                             for the side buses, one copy a bit
+``route_id``        10 x 6   delivery target of each channel and meta flag
+                             for the side buses, meta flag for the counts,
+                             one copy a bit
 ``slot_id``         6 x 6    staging slot for the side buses, one copy a bit
 ``beat_resp``       2        ``rd_err``
 ``rd_data``         512      side buses
@@ -128,18 +129,22 @@ the meta flag and the staging slot of the ID's head read. These go out on
 the side buses in the same cycle, so their 64-to-1 selects, together with
 the fanout of the ID, sit in front of the ``rd_*`` budget of the partitions.
 Each selected bit has its own copy of the ID, so that each copy drives one
-select tree. The delivery target is an eight-bit register beside each head
-entry of the ID table, written from the same next state as the head's live
-flag and channel: the channel in one-hot form while the read is live, zero
-once it is stale or done. Bit c of the target selected by the ID, gated by
-the beat's valid and the delivery reset, is channel c's ``rd_valid``, so no
-channel decode sits behind the select. The table asserts in simulation that
-every valid head's target equals the decode of its live flag and channel,
-and the tracker that the selected target names at most one channel. The
-tracker's counts and ``axi_rready`` take each channel's data beat from the
-same target bit and meta flag as the side buses, and the ID table's
-advance selects the slot again from its own copy. The copies are plain captures of ``axi_rid`` and carry ``keep``, so
-synthesis keeps them as separate registers under their own names.
+select tree. Each head entry of the ID table holds an eight-bit delivery
+target in place of a live flag and a channel: the channel in one-hot form
+while the read is live, zero once it is stale or done. A new read's
+target is decoded once from its channel before the entry select, and a
+tail's target from its own live flag and channel as it becomes the head.
+Bit c of the target selected by the ID, gated by the beat's valid and the
+delivery reset, is channel c's ``rd_valid``, so no channel decode sits
+behind the select. The tracker's counts and ``axi_rready`` take each
+channel's data beat from the same target bit, with a meta flag selected
+by a copy of their own so that the side buses' meta select drives nothing
+else, and the ID table's advance selects the slot again from its own copy.
+In simulation the table asserts that each target names at most one
+channel and is zero on an idle ID, and the tracker that the two meta
+selects agree. The copies are plain captures of ``axi_rid`` and carry
+``keep``, so synthesis keeps them as separate registers under their own
+names.
 
 2.3 AR output register
 ----------------------
@@ -1100,22 +1105,25 @@ changes are listed below.
    * - Place
      - Change
    * - ``tdma_id_table``
-     - ``head_target`` (64 x 8 flops without reset), loaded on every edge
-       with the one-hot channel of the head's next state while it is live
-       and zero otherwise. ``lookup_target`` replaces the live and channel
-       lookups. An assertion holds every valid head's target to its live
-       flag and channel.
+     - ``head_target`` (64 x 8 flops without reset) replaces the head's
+       live flag and channel. A new read's target is decoded from its
+       channel before the entry select, a promoted tail's from its live
+       flag and channel, and a core reset clears every target.
+       ``lookup_target`` replaces the live and channel lookups. Assertions
+       hold each target to at most one channel and to zero on an idle
+       ID.
    * - ``tdma_read_tracker``
      - ``beat_deliver`` is eight bits, the target gated by the beat's valid
        and the delivery reset. Each channel's data beat for the counts and
        ``axi_rready`` is its ``beat_deliver`` bit without the meta flag, so
-       the counts' own lookups of live flag, meta flag and channel, and
-       their five ID copies, are gone. An assertion holds the selected
-       target to at most one channel.
+       the counts' own lookups of live flag and channel, and four of their
+       five ID copies, are gone. The counts keep a meta select of their
+       own, and an assertion holds it equal to the side buses' one.
    * - ``tdma_spine``
-     - Nine ID copies for the side buses (one per channel and one for the
-       meta flag), 16 in all with ``table_id`` and the six slot copies.
-       ``rd_valid`` is ``beat_deliver``.
+     - Ten ID copies for the lookups (one per channel's target bit, one
+       for the side buses' meta flag, one for the counts'), 17 in all with
+       ``table_id`` and the six slot copies. ``rd_valid`` is
+       ``beat_deliver``.
 
 In the first version of the change the counts kept their own five ID
 copies and selects, and the top's synthesis counted 27,141 cells and
@@ -1126,8 +1134,21 @@ router stopped on GRT-0183. Taking the counts' data beats from the
 targets removes five 64-to-1 selects and their 30 ID copy flops, and the
 select trees now take 576 inputs (512 target bits and 64 meta flags)
 against 640 before the change (live, meta and channel, each selected
-twice). The target adds 512 flops, and the ID copies 24 for the targets
-less 30 for the counts.
+twice).
+
+Run T13 on that version (top flow 10) read -116.3 ps at global routing,
+with ``rd_valid`` no longer among the 20 worst endpoints, but the side
+buses' meta select now also drove the counts (``rd_meta`` at -87.6 ps),
+and the table's next state into the targets followed the allocator and
+then the channel decode (-51.3 ps, 19 levels). The counts therefore have
+their meta select back, and the targets are decoded before the entry
+selects. The head's live flags and channels, which nothing but the
+assertions then read, are gone from the RTL, so that its registers are
+those of the netlist. The top's synthesis counts 26,588 cells and 5,821
+flops. Against the RTL before the target, the table holds 64 x 4 more
+flops (the target in place of live flag and channel), and the spine the
+same 60 ID copy flops (ten lookup copies where there were five for the
+side buses and five for the counts).
 The bench gives the same 13,946 cycles and 986 read beats per kcycle as
 before, and a target whose channel is planted off by one fails all 12 of
 its runs.

@@ -25,6 +25,7 @@ module tdma_id_table
   output logic                                      lookup_hit,
   output logic [NUM_CHANNELS-1:0]                   lookup_target,
   output logic                                      lookup_meta,
+  output logic                                      count_meta,
   output logic                                      lookup_last,
   output logic [SLOT_WIDTH-1:0]                     lookup_slot,
   output logic                                      read_done,
@@ -39,17 +40,16 @@ module tdma_id_table
   // The head is the older read of an ID and describes its next beat, so a
   // beat needs only a select by ID. head_slot is the slot of that beat and
   // head_last marks it as the read's last. The tail is the second read,
-  // which AXI4 returns after the head. A live flag is never set without
-  // its valid flag. head_target holds the head's delivery target, the
-  // channel in one-hot form while the read is live and zero otherwise, so
-  // that each channel's side-bus valid is one bit selected by the ID with
-  // no decode behind the select.
+  // which AXI4 returns after the head. head_target is the head's delivery
+  // target, its channel in one-hot form while the read is live and zero
+  // once it is stale, so that each channel's side-bus valid is one bit
+  // selected by the ID with no decode behind the select. The tail keeps a
+  // live flag and a channel, decoded when it becomes the head. A live tail
+  // or a non-zero target is never held without its valid flag.
   logic [NUM_READ_IDS-1:0]                  head_valid;
-  logic [NUM_READ_IDS-1:0]                  head_live;
   logic [NUM_READ_IDS-1:0][NUM_CHANNELS-1:0] head_target;
   logic [NUM_READ_IDS-1:0]                  head_meta;
   logic [NUM_READ_IDS-1:0]                  head_last;
-  logic [NUM_READ_IDS-1:0][2:0]             head_channel;
   logic [NUM_READ_IDS-1:0][SLOT_WIDTH-1:0]  head_slot;
 
   logic [NUM_READ_IDS-1:0]                  tail_valid;
@@ -68,11 +68,13 @@ module tdma_id_table
   logic [NUM_READ_IDS-1:0] head_advance;
 
   // Each looked-up bit has its own copy of the ID: one for each channel's
-  // target bit and one for the meta flag. The table's own advance selects
-  // again by its own copy.
+  // target bit, one for the side buses' meta flag and one for the meta
+  // flag of the tracker's counts. The table's own advance selects again by
+  // its own copy.
   assign lookup_hit  = beat_valid & head_valid[beat_id];
   assign lookup_last = head_last[beat_id];
   assign lookup_meta = head_meta[route_id[NUM_CHANNELS]];
+  assign count_meta  = head_meta[route_id[NUM_CHANNELS + 1]];
   assign read_done   = lookup_hit & lookup_last;
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_target_bit
@@ -94,10 +96,8 @@ module tdma_id_table
   // ---- next state -------------------------------------------------------
 
   logic [NUM_READ_IDS-1:0]                  head_valid_d;
-  logic [NUM_READ_IDS-1:0]                  head_live_d;
   logic [NUM_READ_IDS-1:0]                  head_meta_d;
   logic [NUM_READ_IDS-1:0]                  head_last_d;
-  logic [NUM_READ_IDS-1:0][2:0]             head_channel_d;
   logic [NUM_READ_IDS-1:0][SLOT_WIDTH-1:0]  head_slot_d;
 
   logic [NUM_READ_IDS-1:0]                  tail_valid_d;
@@ -107,13 +107,21 @@ module tdma_id_table
   logic [NUM_READ_IDS-1:0][2:0]             tail_channel_d;
   logic [NUM_READ_IDS-1:0][SLOT_WIDTH-1:0]  tail_slot_d;
   logic [NUM_READ_IDS-1:0][NUM_CHANNELS-1:0] head_target_d;
+  logic [NUM_CHANNELS-1:0]                  push_target;
+  logic [NUM_READ_IDS-1:0][NUM_CHANNELS-1:0] tail_target;
+
+  // The targets are decoded before the entry selects, off the paths from
+  // the allocator and the beat ID into the table.
+  assign push_target = NUM_CHANNELS'(1) << push_channel;
+
+  for (genvar id = 0; id < NUM_READ_IDS; id++) begin : g_tail_target
+    assign tail_target[id] = tail_live[id] ? (NUM_CHANNELS'(1) << tail_channel[id]) : '0;
+  end
 
   always_comb begin
     head_valid_d   = head_valid;
-    head_live_d    = head_live;
     head_meta_d    = head_meta;
     head_last_d    = head_last;
-    head_channel_d = head_channel;
     head_slot_d    = head_slot;
     tail_valid_d   = tail_valid;
     tail_live_d    = tail_live;
@@ -121,6 +129,7 @@ module tdma_id_table
     tail_two_d     = tail_two;
     tail_channel_d = tail_channel;
     tail_slot_d    = tail_slot;
+    head_target_d  = head_target;
 
     for (int id = 0; id < NUM_READ_IDS; id++) begin
       // first beat of a two-beat head
@@ -132,11 +141,10 @@ module tdma_id_table
       // last beat of the head
       if (head_done[id]) begin
         head_valid_d[id]   = tail_valid[id];
-        head_live_d[id]    = tail_live[id];
         head_meta_d[id]    = tail_meta[id];
         head_last_d[id]    = !tail_two[id];
-        head_channel_d[id] = tail_channel[id];
         head_slot_d[id]    = tail_slot[id];
+        head_target_d[id]  = tail_target[id];
         tail_valid_d[id]   = 1'b0;
         tail_live_d[id]    = 1'b0;
       end
@@ -145,11 +153,10 @@ module tdma_id_table
       if (push_select[id]) begin
         if (!head_valid_d[id]) begin
           head_valid_d[id]   = 1'b1;
-          head_live_d[id]    = 1'b1;
           head_meta_d[id]    = push_meta;
           head_last_d[id]    = !push_two;
-          head_channel_d[id] = push_channel;
           head_slot_d[id]    = push_slot;
+          head_target_d[id]  = push_target;
         end else begin
           tail_valid_d[id]   = 1'b1;
           tail_live_d[id]    = 1'b1;
@@ -164,13 +171,8 @@ module tdma_id_table
     // Reads that are in flight when the core reset starts are kept but
     // marked stale, so their beats are counted and dropped.
     if (!rst_n) begin
-      head_live_d = '0;
-      tail_live_d = '0;
-    end
-
-    // The target follows the head's next live flag and channel.
-    for (int id = 0; id < NUM_READ_IDS; id++) begin
-      head_target_d[id] = head_live_d[id] ? (NUM_CHANNELS'(1) << head_channel_d[id]) : '0;
+      tail_live_d   = '0;
+      head_target_d = '0;
     end
   end
 
@@ -185,11 +187,9 @@ module tdma_id_table
   end
 
   always_ff @(posedge clk) begin
-    head_live    <= head_live_d;
     head_target  <= head_target_d;
     head_meta    <= head_meta_d;
     head_last    <= head_last_d;
-    head_channel <= head_channel_d;
     head_slot    <= head_slot_d;
     tail_live    <= tail_live_d;
     tail_meta    <= tail_meta_d;
@@ -210,11 +210,10 @@ module tdma_id_table
       assert (!(beat_valid && !head_valid[beat_id])) else $error("id table: beat on idle ID %0d", beat_id);
       assert (!(push_valid && tail_valid[push_id] && !(read_done && beat_id == push_id)))
         else $error("id table: third read on ID %0d", push_id);
-      assert (!(|(head_live & ~head_valid)) && !(|(tail_live & ~tail_valid)))
-        else $error("id table: live read on an idle entry");
+      assert (!(|(tail_live & ~tail_valid))) else $error("id table: live read on an idle entry");
       for (int id = 0; id < NUM_READ_IDS; id++) begin
-        assert (!(head_valid[id] && head_target[id] != (head_live[id] ? (NUM_CHANNELS'(1) << head_channel[id]) : NUM_CHANNELS'(0))))
-          else $error("id table: delivery target of ID %0d differs from its live flag and channel", id);
+        assert (head_valid[id] || head_target[id] == '0) else $error("id table: delivery target on idle ID %0d", id);
+        assert ($onehot0(head_target[id])) else $error("id table: delivery target of ID %0d names more than one channel", id);
       end
     end
   end

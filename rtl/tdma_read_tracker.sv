@@ -330,6 +330,7 @@ module tdma_read_tracker
   logic                                 lookup_hit;
   logic [NUM_CHANNELS-1:0]              lookup_target;
   logic                                 lookup_meta;
+  logic                                 count_meta;
   logic                                 lookup_last;
   logic [SLOT_WIDTH-1:0]                lookup_slot;
 
@@ -350,6 +351,7 @@ module tdma_read_tracker
     .lookup_hit     (lookup_hit),
     .lookup_target  (lookup_target),
     .lookup_meta    (lookup_meta),
+    .count_meta     (count_meta),
     .lookup_last    (lookup_last),
     .lookup_slot    (lookup_slot),
     .read_done      (read_done),
@@ -462,7 +464,7 @@ module tdma_read_tracker
 
   always_comb begin
     for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
-      data_beat[ch] = beat_deliver[ch] & !lookup_meta;
+      data_beat[ch] = beat_deliver[ch] & !count_meta;
       fill_d[ch]    = fill[ch] - 3'(fill[ch] != 3'd0) + (data_beat[ch] ? 3'd2 : 3'd0);
     end
   end
@@ -537,6 +539,7 @@ module tdma_read_tracker
     if (power_on_rst_n) begin
       assert (!(lookup_hit && beat_last != lookup_last)) else $error("tracker: rlast disagrees with the read on ID %0d", beat_id);
       assert ($onehot0(lookup_target)) else $error("tracker: delivery target of ID %0d names more than one channel", beat_id);
+      assert (!(beat_valid && count_meta != lookup_meta)) else $error("tracker: meta flags of the counts and the buses differ on ID %0d", beat_id);
       assert (!(issue && ar_full[ar_write_ptr])) else $error("tracker: read issued into a full AR entry");
       assert (axi_arvalid == ar_full[ar_read_ptr]) else $error("tracker: axi_arvalid differs from the AR entry at the read pointer");
       assert (ar_select == {AR_GROUPS{ar_read_ptr}}) else $error("tracker: copies of the AR read pointer disagree");

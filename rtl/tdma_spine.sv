@@ -65,10 +65,11 @@ module tdma_spine
   // The slot, meta and delivery-target lookups by the registered ID leave
   // on the side buses in the same cycle, within the partitions' rd_*
   // budget. Each looked-up bit takes its own copy of the ID, so that no
-  // copy drives more than one 64-to-1 select (one copy for each channel's
-  // target bit, one for the meta flag, one for each slot bit), and the ID
-  // table's advance selects again from a copy of its own. keep stops
-  // synthesis from merging the copies.
+  // copy drives more than one 64-to-1 select (one for each channel's
+  // target bit, one for the side buses' meta flag, one for the counts'
+  // meta flag and one for each slot bit), and the ID table's advance
+  // selects again from a copy of its own. keep stops synthesis from
+  // merging the copies.
   (* keep *) logic [AXI_ID_WIDTH-1:0]                  table_id;
   (* keep *) logic [ROUTE_BITS-1:0][AXI_ID_WIDTH-1:0]  route_id;
   (* keep *) logic [SLOT_WIDTH-1:0][AXI_ID_WIDTH-1:0]  slot_id;
