@@ -110,6 +110,17 @@ TR2   top_flow_9         placement       0.0       0            --       --     
                          target RTL)                                                                   side branch)
 TR2   top_flow_9         clock tree      0.0       0            +8.3     --         --      --         ``0ea2428``
 TR2   top_flow_9         global route    -742.1    -1,116,713   --       0          --      --         ``0ea2428``
+T13a  top_flow_10        placement       -2.7      -2.7         -10.0    --         --      36,843     ``5ddccb0``
+T13a  top_flow_10        clock tree      0.0       0            +7.1     --         --      41,613     ``5ddccb0``
+T13a  top_flow_10        global route,   --        --           --       (35       --      --         ``5ddccb0``
+                         stopped                                         passes)
+T13   top_flow_10        placement       0.0       0            -10.5    --         --      36,204     ``ddb7413``
+T13   top_flow_10        clock tree      -12.8     -16.9        +5.1     --         --      41,034     ``ddb7413``
+T13   top_flow_10        global route    -116.3    -8,631.7     -2.2     0          --      47,367     ``ddb7413``
+TT14  top_flow_10        placement       0.0       0            -11.4    --         --      --         ``0d8a844``
+                         (trial)
+TT14  top_flow_10        clock tree      -3.9      -4.5         +7.6     --         --      39,966     ``0d8a844``
+TT14  top_flow_10        global route    -73.9     -628.6       +6.4     0          --      46,383     ``0d8a844``
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -138,6 +149,10 @@ TR2 are trials outside make at 2 to 4 threads: TH1 cut the long hops on
 T12's tree, and TR2 ran the delivery-target RTL, later committed as
 ``0ea2428``, from synthesis, on the flow of ``9f05042``; its global
 routing figure is set by detoured nets (top flow 9, section 3).
+T13a is the top lane of a ``make signoff`` from an empty build folder;
+its first route stopped on GRT-0183 after 35 extra passes with overflow
+left. T13 is the lane run again on the next RTL and flow, and TT14 a
+trial outside make at 4 threads on the RTL after it (top flow 10).
 
 3 Other records
 ===============
