@@ -135,7 +135,7 @@ now drives the counts' data beats as well as both side buses. The ID
 table's next state into the targets follows the allocator (``few_owed``
 to the push select) and then the channel decode.
 
-4 Trial T14: targets decoded before the entry selects
+4 Trial TT14: targets decoded before the entry selects
 =====================================================
 
 T13's paths led to commit ``0d8a844``: the head keeps its target in place
@@ -151,7 +151,7 @@ target with a second channel bit (11 runs, on the table's one-hot
 assertion) and a target on an idle ID (every run). Coverage passes, and
 the mutant draw passes with survivors 0, 8, 13 and 110 as before.
 
-T14 ran this RTL from synthesis to global routing outside make, at 4
+TT14 ran this RTL from synthesis to global routing outside make, at 4
 threads (``make TOP_THREADS=4`` in a build folder of its own, on the
 channel of section 1), beside T13's detailed routing. Synthesis ran
 on the RTL just before the head's unused live flags and channels were
@@ -159,7 +159,7 @@ taken out of the source, which synthesis had already removed. The
 stages are listed below beside T13's.
 
 ================= =================== ===================
-Stage             T13 (``ddb7413``)   T14 (``0d8a844``)
+Stage             T13 (``ddb7413``)   TT14 (``0d8a844``)
 ================= =================== ===================
 synthesis         26,757 cells,       26,588 cells,
                   6,071 flops         5,821 flops
@@ -179,7 +179,7 @@ route)
 detoured nets     0                   0
 ================= =================== ===================
 
-T14's worst endpoints are the side buses: ``rd_valid`` into
+TT14's worst endpoints are the side buses: ``rd_valid`` into
 ``u_channel_7`` at -73.9 ps (16 levels: 225 ps from the ID copy
 through the select, 434 ps of repeaters to x = 1,100 um), ``rd_meta`` at
 -36.5 ps, ``rd_slot`` at -31.5 ps, then the allocator into
@@ -196,7 +196,7 @@ into a partition pays about 40 ps of the tree's skew.
 figures below, against 1,133 tracks (60%) at the strip's worst cut.
 
 ===================== ===================== =====================
-Figure                T13                   T14
+Figure                T13                   TT14
 ===================== ===================== =====================
 base use at the cut   846 of 1,889          866 of 1,889
 with the read bus     1,431 (75.8%)         1,451 (76.8%)
@@ -207,7 +207,7 @@ east third sites      7.6% taken, 8.6%      7.6% taken, 8.6%
                       with the buffers      with the buffers
 ===================== ===================== =====================
 
-``scripts/read_port_reserve.tcl`` on T14's global routing database, on
+``scripts/read_port_reserve.tcl`` on TT14's global routing database, on
 the placement estimate, keeps 259.5 to 374.3 ps on ``axi_rdata``,
 ``axi_rresp``, ``axi_rvalid``, ``axi_arvalid`` and ``axi_rready``, and
 150.8 ps on ``axi_arready`` (into ``ar_full[0]``), 211.0 ps on
