@@ -235,11 +235,14 @@ set_dont_use $dont_use_cells
 # removed 31 placement buffers from the long nets into the partition pins
 # and left u_channel_7/rd_valid on one 99.5 fF net with a 2 ns slew
 # (-388.3 ps, against -63.5 ps before the repair).
+source [file dirname [info script]]/top_budgets.tcl
+read_port_budgets $read_port_reserve
 repair_timing -setup \
   -setup_margin   $::env(FLOW_SETUP_MARGIN) \
   -repair_tns     30 \
   -max_iterations 100 \
   -skip_buffer_removal
+read_port_budgets 0
 use_lite_latency ff
 repair_timing -hold \
   -setup_margin $::env(FLOW_SETUP_MARGIN) \

@@ -25,8 +25,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # SLVT is freed for this step only, so that it lands on the critical paths
 # and the share stays far below the specification's 32%.
+source [file dirname [info script]]/top_budgets.tcl
 unset_dont_use $slvt_cells
+read_port_budgets $read_port_reserve
 repair_timing -setup
+read_port_budgets 0
 set_dont_use $slvt_cells
 global_connect
 

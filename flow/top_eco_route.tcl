@@ -24,6 +24,7 @@ set_dont_use $dont_use_cells
 # with the FF ones.
 set lite 1
 source [file dirname [info script]]/top_clock.tcl
+source [file dirname [info script]]/top_budgets.tcl
 proc use_lite {corner} {
   if {$::lite} { use_lite_latency $corner }
 }
@@ -224,6 +225,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # sizing, threshold voltage and pin swaps alone.
   global_route -start_incremental
   repair_design
+  read_port_budgets $read_port_reserve
   repair_timing -setup \
     -setup_margin   $eco_setup_margin \
     -repair_tns     100 \
@@ -231,6 +233,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     -skip_buffering \
     -skip_buffer_removal \
     -skip_gate_cloning
+  read_port_budgets 0
   use_lite ff
   repair_timing -hold \
     -setup_margin $eco_setup_margin \

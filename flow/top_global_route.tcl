@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/top_clock.tcl
+source [file dirname [info script]]/top_budgets.tcl
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -312,12 +313,14 @@ repair_design -slew_margin 15 -cap_margin 15
 # repair at this stage had not finished its first pass over 2,595
 # endpoints after 17 minutes when the tree was 150 ps off (top flow 3).
 # What is left goes to the ECO stage on the routed database.
+read_port_budgets $read_port_reserve
 repair_timing -setup \
   -setup_margin   $::env(FLOW_SETUP_MARGIN) \
   -repair_tns     30 \
   -max_passes     3 \
   -max_iterations 200 \
   -skip_buffer_removal
+read_port_budgets 0
 use_lite_latency ff
 repair_timing -hold \
   -setup_margin $::env(FLOW_SETUP_MARGIN) \
@@ -364,6 +367,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   use_lite_latency ss
+  read_port_budgets $read_port_reserve
   repair_timing -setup \
     -setup_margin   $::env(FLOW_SETUP_MARGIN) \
     -repair_tns     100 \
@@ -371,6 +375,7 @@ for {set round 1} {$round <= 3} {incr round} {
     -skip_buffering \
     -skip_buffer_removal \
     -skip_gate_cloning
+  read_port_budgets 0
   use_lite_latency none
   detailed_placement
   set long_nets [mark_long_nets]

@@ -1,0 +1,19 @@
+# ===========================================================================
+# top_budgets.tcl : read port reserve for the top's setup repair
+# ===========================================================================
+
+# The ECO revision moves the read port and takes 100 ps more of its budget
+# and up to 340 um of wire, so every read port path keeps 250 ps of setup
+# slack in the base (Laberge-TDMA specification, section 7.3). The
+# resizer repairs only negative slack, and left axi_arready at +150.8 ps
+# and the AR outputs at +207.3 ps on trial TT14's global routing (top flow
+# 10). Setup repair therefore runs with the reserve added to the read
+# port's budgets, and the budgets go back to the constraints' own for
+# every report.
+set read_port_reserve 250
+
+proc read_port_budgets {extra} {
+  set budget [expr {$::axi_budget + $extra}]
+  set_input_delay  {*}$::core -max $budget $::axi_inputs
+  set_output_delay {*}$::core -max $budget $::axi_outputs
+}
