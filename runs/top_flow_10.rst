@@ -213,3 +213,18 @@ the placement estimate, keeps 259.5 to 374.3 ps on ``axi_rdata``,
 150.8 ps on ``axi_arready`` (into ``ar_full[0]``), 211.0 ps on
 ``axi_rid`` and 207.3 to 238.5 ps on the AR address and attribute
 outputs, seven groups short of 250 ps, as at run T9's tree stage.
+
+The resizer repairs only negative slack, so nothing in the flow held
+these paths to the reserve. In ``axi_arready``'s path the pin's budget
+counts from the port registers' mean clock arrival (564.9 ps) while
+``ar_full[0]`` is clocked at 486.9 ps, and a NAND2x1 and an INVx1 with
+fanouts of 9 and 7 take 143 ps; the AR outputs leave ``ar_select[1]``
+(fanout 11) through an INVx1 with fanout 9. A probe on TT14's global
+routing database, on the placement estimate, added the reserve to the
+read port's budgets for one setup repair and took them back after it:
+the repair inserted 8 buffers and resized 51 cells, and with the
+constraints' own budgets ``axi_arready`` then kept 268.7 ps, the AR
+outputs 262.5 ps and ``axi_rid`` 261.2 ps. Commit ``29faeda`` makes every
+setup repair of the top flow do the same (``flow/top_budgets.tcl``); it
+has not yet run in a stage.
+
