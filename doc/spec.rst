@@ -1125,7 +1125,10 @@ commit ``1763787``) read 821 wires of the base and 1,406 with the read
 bus (74.4%) at x = 753.0 um, and run T11 (global routing stage of commit
 ``f047807``, with the repaired netlist's long nets routed again on M4 to
 M7) 835 and 1,420 (75.2%) at x = 607.1 um, with 417 of the 441 signal
-tracks of M6 taken there.
+tracks of M6 taken there. On the delivery-target RTL, run T13 (global
+routing stage of commit ``ddb7413``) read 846 and 1,431 (75.8%), and
+trial TT14 (RTL of commit ``0d8a844``) 866 and 1,451 (76.8%), with 7.6%
+of the east third's sites taken (top flow 10).
 
 =========================================== ============== ============== ================
 Figure                                      T10, base with TM, base with  ECO rehearsal
@@ -1159,8 +1162,14 @@ stage, on estimated wire, with ``scripts/read_port_reserve.tcl``: the
 ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_arvalid`` and
 ``axi_rready`` paths keep 252.6 to 363.7 ps, and ``axi_arready`` (177.8
 ps), ``axi_rid`` (211.7 ps) and the AR address and attribute outputs
-(174.4 to 228.2 ps) are short of 250 ps. The hold buffers on the read
-inputs (about 3,300 in run T9) come from the port budgets' reference to the
+(174.4 to 228.2 ps) are short of 250 ps. On trial TT14's global
+routing database, on the placement estimate, ``axi_arready`` kept 150.8 ps,
+``axi_rid`` 211.0 ps and the AR outputs 207.3 to 238.5 ps, because the
+resizer repairs only negative slack. From commit ``29faeda`` every setup
+repair of the top adds the 250 ps reserve to the read port's budgets while
+it runs; a probe of such a repair on TT14's database left at least 261.2
+ps on every read port group (top flow 10, section 5). The hold buffers on
+the read inputs (about 3,300 in run T9) come from the port budgets' reference to the
 mean clock arrival, and the AR outputs leave through the AR output
 register's select in the middle of the strip. The routed figures are open.
 

@@ -106,13 +106,13 @@ TH1   top_flow_9         global route    -115.6    -7,711.1     --       0      
                          (trial, 80 um                                                                 and a probe
                          hops)                                                                         script
 TR2   top_flow_9         placement       0.0       0            --       --         --      --         ``0ea2428``
-                         (trial, delivery                                                              (same RTL,
-                         target RTL)                                                                   side branch)
+                         (trial, target                                                                (same RTL,
+                         RTL)                                                                          side branch)
 TR2   top_flow_9         clock tree      0.0       0            +8.3     --         --      --         ``0ea2428``
 TR2   top_flow_9         global route    -742.1    -1,116,713   --       0          --      --         ``0ea2428``
 T13a  top_flow_10        placement       -2.7      -2.7         -10.0    --         --      36,843     ``5ddccb0``
 T13a  top_flow_10        clock tree      0.0       0            +7.1     --         --      41,613     ``5ddccb0``
-T13a  top_flow_10        global route,   --        --           --       (35       --      --         ``5ddccb0``
+T13a  top_flow_10        global route,   --        --           --       (35        --      --         ``5ddccb0``
                          stopped                                         passes)
 T13   top_flow_10        placement       0.0       0            -10.5    --         --      36,204     ``ddb7413``
 T13   top_flow_10        clock tree      -12.8     -16.9        +5.1     --         --      41,034     ``ddb7413``

@@ -136,7 +136,7 @@ table's next state into the targets follows the allocator (``few_owed``
 to the push select) and then the channel decode.
 
 4 Trial TT14: targets decoded before the entry selects
-=====================================================
+======================================================
 
 T13's paths led to commit ``0d8a844``: the head keeps its target in place
 of its live flag and channel, a new read's target is decoded from its
