@@ -135,6 +135,39 @@ now drives the counts' data beats as well as both side buses. The ID
 table's next state into the targets follows the allocator (``few_owed``
 to the push select) and then the channel decode.
 
+3.2 Detailed routing and first extraction
+-----------------------------------------
+
+Detailed routing took 6,939 s for its 20 passes at 11 threads (T12: over
+3 h 25 min for 19): 39,735 violations after the first pass, 2,089 after
+the fourth, 129 after the tenth, 45 from the twelfth to the fifteenth,
+and 3 at the end, all shorts on M2 and M3 at x = 495 um, y = 21 to 25 um,
+inside the ID table. No net breaks an antenna rule. The routed top has
+1,117,456 um of wire, 432,172 um of it on M6, 267,248 um on M4 and
+129,646 um on M2. The violation reports written every fifth pass show
+the passes converging steadily this time; the slow passes of T12 did not
+come back.
+
+The ECO stage's first extraction read::
+
+    eco: round 1 extracted setup -159.1 ps, hold -1.1 ps, 194 slew and capacitance misses
+
+against -307.0 ps, -18.0 ps and 827 misses at T11's first extraction, so
+the fitted wire figures now carry most of the extraction's cost into
+global routing (-116.3 ps there). The worst endpoints are ``rd_meta``
+into ``u_channel_0`` (-159.1 ps, 13 levels: the meta select with its
+count load, then 424 ps of repeaters), the ID table's ``head_slot`` next
+state from ``table_id`` (-131.4 ps, 16 levels), the core reset into
+``u_channel_7`` (-130.9 ps), ``power_on_rst_n`` into the register file's
+``ctrl_field`` in the ``lite_clk`` domain (-114.2 ps) and the allocator
+into ``pace_tokens`` (-105.2 ps). On the extracted tree the partitions'
+clock pins see the edge at about 300 ps and the top's registers at
+about 560 ps, so that a path into a partition loses about 40 ps to the
+skew across the levels. The ECO round then routed 881 nets again and
+changed 387 cells, with 888 threshold-voltage swaps in place; its
+detailed routing met DRT-1231 on one pin and went on after the stage's
+retry.
+
 4 Trial TT14: targets decoded before the entry selects
 ======================================================
 
