@@ -168,6 +168,14 @@ changed 387 cells, with 888 threshold-voltage swaps in place; its
 detailed routing met DRT-1231 on one pin and went on after the stage's
 retry.
 
+.. image:: top_flow_10_route.png
+   :width: 100%
+
+The routed top of T13 (``5_2_route.odb`` drawn by ``flow/top_image.tcl``
+in its layout view, reduced to 64 colours), coloured by routing density:
+the long nets fill the band under the partitions, and the densest part
+of the strip is the read tracker's ID table at x = 420 to 580 um.
+
 4 Trial TT14: targets decoded before the entry selects
 ======================================================
 
