@@ -1168,7 +1168,9 @@ routing database, on the placement estimate, ``axi_arready`` kept 150.8 ps,
 resizer repairs only negative slack. From commit ``29faeda`` every setup
 repair of the top adds the 250 ps reserve to the read port's budgets while
 it runs; a probe of such a repair on TT14's database left at least 261.2
-ps on every read port group (top flow 10, section 5). The hold buffers on
+ps on every read port group (top flow 10, section 5), and trial TT15, with
+the reserve in every stage, kept at least 257.2 ps on every group but
+``axi_arready`` (234.6 ps) at global routing (section 6 there). The hold buffers on
 the read inputs (about 3,300 in run T9) come from the port budgets' reference to the
 mean clock arrival, and the AR outputs leave through the AR output
 register's select in the middle of the strip. The routed figures are open.

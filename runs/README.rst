@@ -121,6 +121,10 @@ TT14  top_flow_10        placement       0.0       0            -11.4    --     
                          (trial)
 TT14  top_flow_10        clock tree      -3.9      -4.5         +7.6     --         --      39,966     ``0d8a844``
 TT14  top_flow_10        global route    -73.9     -628.6       +6.4     0          --      46,383     ``0d8a844``
+TT15  top_flow_10        placement       0.0       0            -11.9    --         --      35,887     ``29faeda``
+                         (trial)
+TT15  top_flow_10        clock tree      -0.5      -0.5         +7.1     --         --      40,529     ``29faeda``
+TT15  top_flow_10        global route    -79.4     -9,065.7     +7.7     0          --      47,037     ``29faeda``
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -152,7 +156,8 @@ routing figure is set by detoured nets (top flow 9, section 3).
 T13a is the top lane of a ``make signoff`` from an empty build folder;
 its first route stopped on GRT-0183 after 35 extra passes with overflow
 left. T13 is the lane run again on the next RTL and flow, and TT14 a
-trial outside make at 4 threads on the RTL after it (top flow 10).
+trial outside make at 4 threads on the RTL after it, and TT15 the same
+with the read port reserve in the repair (top flow 10).
 
 3 Other records
 ===============

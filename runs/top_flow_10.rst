@@ -269,3 +269,38 @@ outputs 262.5 ps and ``axi_rid`` 261.2 ps. Commit ``29faeda`` makes every
 setup repair of the top flow do the same (``flow/top_budgets.tcl``); it
 has not yet run in a stage.
 
+6 Trial TT15: the read port reserve in the repair
+=================================================
+
+TT15 ran commit ``29faeda`` (the RTL of ``0d8a844`` with the reserve in
+every setup repair) from synthesis to global routing in the same way as
+TT14, at 4 threads. It is compared with TT14 below.
+
+===================== =================== ===================
+Figure                TT14                TT15
+===================== =================== ===================
+placement             0.0 ps              0.0 ps
+clock tree            -3.9 ps             -0.5 ps, hold +7.1
+global route          -73.9 ps,           -79.4 ps,
+                      TNS -628.6 ps       TNS -9,065.7 ps
+hold at global route  +6.4 ps             +7.7 ps
+skew, insertion       79.9, 636.1 ps      82.3, 628.0 ps
+cells after global    46,383              47,037
+route
+slew misses           19                  29 (worst 407.3 ps)
+read port groups      7 of 12 (worst      1 of 12
+under 250 ps          150.8 ps)           (``axi_arready``,
+                                          234.6 ps)
+===================== =================== ===================
+
+The reserve held on every read port group but ``axi_arready``, whose
+worst path now ends at ``axi_arvalid`` rather than ``ar_full[0]``. The
+worst endpoint is still ``rd_valid`` into ``u_channel_7`` (-79.4 ps),
+but TNS is 14 times TT14's: the ID table's next state into the targets
+from the allocator (``few_owed``, 16 levels) reads -47 to -56 ps on a
+few dozen endpoints, where TT14 had none of them among its 20 worst, and
+``deliver_rst_n`` into ``u_channel_0/rd_valid`` reads -72.6 ps. The
+two trials differ from placement on, since the reserve already changes
+the placement stage's repair, so the difference is not the reserve's
+alone. Neither trial has run through detailed routing.
+
