@@ -164,9 +164,18 @@ into ``pace_tokens`` (-105.2 ps). On the extracted tree the partitions'
 clock pins see the edge at about 300 ps and the top's registers at
 about 560 ps, so that a path into a partition loses about 40 ps to the
 skew across the levels. The ECO round then routed 881 nets again and
-changed 387 cells, with 888 threshold-voltage swaps in place; its
-detailed routing met DRT-1231 on one pin and went on after the stage's
-retry.
+changed 387 cells, with 888 threshold-voltage swaps in place. Its
+detailed routing stopped twice on DRT-1231 (one pin each time) and was
+started again by the stage's retry with the wires of one and then four
+nets removed. The third attempt's first pass counted 58,425 violations
+at 80% of the die after 13 minutes, as T11's ECO routing had, and the
+stage was still routing when the work stopped at 18:30, so T13 has no
+ECO result, final stage or sign-off. The ECO's incremental route of a
+few hundred changed cells in the crowded strip reroutes far more of it
+than it changed, which makes the top's ECO stage the next item to fix
+(for example, repair on global routing parasitics to a margin that the
+extraction keeps, so that the routed ECO changes only sizes and
+thresholds in place).
 
 .. image:: top_flow_10_route.png
    :width: 100%
