@@ -27,12 +27,11 @@ set core [at_mean_arrival clk]
 set lite [at_mean_arrival lite_clk]
 
 # AXI4 read port
-set axi_budget  450
 set axi_inputs  [get_ports {axi_ar* axi_r*} -filter "direction == input"]
 set axi_outputs [get_ports {axi_ar* axi_r*} -filter "direction == output"]
-set_input_delay  {*}$core -max $axi_budget $axi_inputs
+set_input_delay  {*}$core -max 450  $axi_inputs
 set_input_delay  {*}$core -min 0    $axi_inputs
-set_output_delay {*}$core -max $axi_budget $axi_outputs
+set_output_delay {*}$core -max 450  $axi_outputs
 set_output_delay {*}$core -min 0    $axi_outputs
 
 # Scratchpad write ports

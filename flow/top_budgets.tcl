@@ -12,8 +12,18 @@
 # every report.
 set read_port_reserve 250
 
+# The budgets are the constraints' own, read from their text.
+set handle [open $::env(FLOW_SDC)]
+set sdc_text [read $handle]
+close $handle
+foreach {direction ports} {input axi_inputs output axi_outputs} {
+  if {![regexp "set_${direction}_delay\\s+\\{\\*\\}\\\$core\\s+-max\\s+(\\d+)\\s+\\\$$ports" \
+          $sdc_text -> read_port_budget($direction)]} {
+    error "top_budgets: no -max $direction delay on \$$ports in $::env(FLOW_SDC)"
+  }
+}
+
 proc read_port_budgets {extra} {
-  set budget [expr {$::axi_budget + $extra}]
-  set_input_delay  {*}$::core -max $budget $::axi_inputs
-  set_output_delay {*}$::core -max $budget $::axi_outputs
+  set_input_delay  {*}$::core -max [expr {$::read_port_budget(input) + $extra}] $::axi_inputs
+  set_output_delay {*}$::core -max [expr {$::read_port_budget(output) + $extra}] $::axi_outputs
 }
