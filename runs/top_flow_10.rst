@@ -275,8 +275,10 @@ read port's budgets for one setup repair and took them back after it:
 the repair inserted 8 buffers and resized 51 cells, and with the
 constraints' own budgets ``axi_arready`` then kept 268.7 ps, the AR
 outputs 262.5 ps and ``axi_rid`` 261.2 ps. Commit ``29faeda`` makes every
-setup repair of the top flow do the same (``flow/top_budgets.tcl``); it
-has not yet run in a stage.
+setup repair of the top flow do the same (``flow/top_budgets.tcl``), and
+commit ``c2cb86d`` keeps the budgets as numbers in the functional SDC, as
+the hand-off's stand-alone SDC writer needs, with the flow reading them
+from the SDC's text. Trial TT15 (section 6) ran it in every stage.
 
 6 Trial TT15: the read port reserve in the repair
 =================================================
