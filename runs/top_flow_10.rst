@@ -167,9 +167,9 @@ skew across the levels. The ECO round then routed 881 nets again and
 changed 387 cells, with 888 threshold-voltage swaps in place. Its
 detailed routing stopped twice on DRT-1231 (one pin each time) and was
 started again by the stage's retry with the wires of one and then four
-nets removed. The third attempt's first pass counted 58,425 violations
-at 80% of the die after 13 minutes, as T11's ECO routing had, and the
-stage was still routing when the work stopped at 18:30, so T13 has no
+nets removed. The third attempt's first pass left 65,995 violations after
+about 15 minutes, as T11's ECO routing had, and the stage was still
+routing when the work stopped, so T13 has no
 ECO result, final stage or sign-off. The ECO's incremental route of a
 few hundred changed cells in the crowded strip reroutes far more of it
 than it changed, which makes the top's ECO stage the next item to fix
