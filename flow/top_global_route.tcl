@@ -431,11 +431,14 @@ puts "grt: [llength $side_nets] side-bus and core reset nets given the wide rule
 # for the cells that legalization moved. On T10's tree with stubs, this
 # took the stage's setup at SS from -202.0 to -16.3 ps and its TNS from
 # -4,340.1 to -729.0 ps (top flow 8, trial R1).
-pin_access
-route_long_nets $reports/grt_overflow.rpt -verbose -allow_congestion -resistance_aware \
-  -critical_nets_percentage 30 -congestion_iterations 100 \
-  -congestion_report_file $reports/grt_congestion_timing.rpt
-reroute_detours "closing route"
+proc closing_route {label} {
+  pin_access
+  route_long_nets $::reports/grt_overflow.rpt -verbose -allow_congestion -resistance_aware \
+    -critical_nets_percentage 30 -congestion_iterations 100 \
+    -congestion_report_file $::reports/grt_congestion_timing.rpt
+  reroute_detours $label
+}
+closing_route "closing route"
 
 # ---------------------------------------------------------------------------
 # Sizing on the closing route
@@ -446,20 +449,24 @@ reroute_detours "closing route"
 # read tracker's ID table read -104.4 ps in run T11 on the same cells
 # that read +1.5 ps on trial R1's route. Rounds of setup repair by
 # sizing and threshold voltage alone (no new nets) follow, each on the
-# route as it stands and each closed by an incremental route with the long
-# nets marked; on T11's database three of them took -92.3 ps to -18.5 ps
-# and TNS from -29,178 to -33 ps (top flow 8, trial P2). Two rounds are
-# run: on run T15 the second left setup at -124.1 ps with no net
-# detoured, and the third's incremental route took a 16-sink select of
-# the slot lookup (66 um of pin box) around the table in 636 um of route,
-# which no new route undid, and setup fell to -731.2 ps (top flow 12).
+# route as it stands; on T11's database three of them took -92.3 ps to
+# -18.5 ps and TNS from -29,178 to -33 ps (top flow 8, trial P2).
+#
+# Each round ends with a whole route, as the closing route above, and not
+# with an incremental one. The incremental routes that ended the rounds
+# took one net of the slot lookup around the ID table in about 650 um of
+# route for a pin box under 90 um, which no later route of that net in a
+# window of its own undid: on run T15 in the third round (net20855, 636 um
+# for 66 um; setup -124.1 to -731.2 ps) and on trial TW3 in the first
+# (net18840, 654 um for 86 um; setup -667.5 ps), while the whole closing
+# routes of T15 with the side-bus rule, TW1, TW2 and TW3 left no net
+# detoured (top flow 12).
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing -spef_file $out/5_1_grt_sizing.spef
   estimate_parasitics -placement
   foreach corner {ss ff} {
     read_spef -corner $corner $out/5_1_grt_sizing_$corner.spef
   }
-  global_route -start_incremental
   use_lite_latency ss
   read_port_budgets $read_port_reserve
   repair_timing -setup \
@@ -472,12 +479,7 @@ for {set round 1} {$round <= 2} {incr round} {
   read_port_budgets 0
   use_lite_latency none
   detailed_placement
-  set long_nets [mark_long_nets]
-  # Resistance-aware, so that long nets moved by legalization go back on
-  # M6 rather than M4 (top_eco_route.tcl, top flow 8).
-  global_route -end_incremental -allow_congestion -resistance_aware
-  unmark_long_nets $long_nets
-  reroute_detours "sizing round $round"
+  closing_route "sizing round $round"
   estimate_parasitics -global_routing
   puts [format "grt: sizing round %d, setup %.1f ps at SS, TNS %.1f ps" $round \
     [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max]]
