@@ -134,11 +134,16 @@ $(ECO_TOP_OUT)/eco_4_repair.odb: $(ECO_TOP_OUT)/eco_4_replayed.odb eco/top_legal
 # Top: routing, fill and GDS
 # ---------------------------------------------------------------------------
 
-$(ECO_TOP_OUT)/eco_5_route.odb: $(ECO_TOP_OUT)/eco_4_repair.odb eco/top_route.tcl $(ECO_TCL_COMMON)
-	$(call eco_stage,$(ECO_TOP_OUT),eco_5_route,$(ECO_TOP_ENV),$<,$(OPENROAD_TCL) eco/top_route.tcl)
-	@grep "^route:" $(ECO_TOP_OUT)/logs/eco_5_route.log
+# Global and detailed routing are separate stages, so that the global
+# route can be judged before the router takes its 16 GB or more.
+$(ECO_TOP_OUT)/eco_5_grt.odb: $(ECO_TOP_OUT)/eco_4_repair.odb eco/top_route.tcl $(ECO_TCL_COMMON)
+	$(call eco_stage,$(ECO_TOP_OUT),eco_5_grt,$(ECO_TOP_ENV),$<,$(OPENROAD_TCL) eco/top_route.tcl)
+	@grep "^route:" $(ECO_TOP_OUT)/logs/eco_5_grt.log
+	@sed -n '/^bus/,$$p' $(ECO_TOP_OUT)/reports/eco_5_grt_read_ports.rpt
 
-$(ECO_TOP_OUT)/eco_5_grt.odb: $(ECO_TOP_OUT)/eco_5_route.odb
+$(ECO_TOP_OUT)/eco_5_route.odb: $(ECO_TOP_OUT)/eco_5_grt.odb eco/top_droute.tcl $(ECO_TCL_COMMON)
+	$(call eco_stage,$(ECO_TOP_OUT),eco_5_route,$(ECO_TOP_ENV),$<,$(OPENROAD_TCL) eco/top_droute.tcl)
+	@grep "^route:" $(ECO_TOP_OUT)/logs/eco_5_route.log
 
 # The base's final stage serves the ECO unchanged: filler, views,
 # extraction and reports, here against the ECO's constraints.
@@ -179,13 +184,15 @@ $(ECO_TOP_OUT)/reports/eco_room_eco.txt: $(ECO_TOP_OUT)/eco_5_grt.odb scripts/ec
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: eco eco-channel eco-top eco-room
+.PHONY: eco eco-channel eco-top eco-grt eco-room
 
 eco-channel: $(ECO_CHANNEL_OUT)/6_final.odb $(ECO_ABSTRACTS) $(ECO_CHANNEL_OUT)/reports/eco_count.txt
 
 eco-top: eco-channel $(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/6_final.gds \
   $(ECO_TOP_OUT)/reports/eco_6_read_ports.rpt $(ECO_TOP_OUT)/reports/eco_count.txt \
   $(ECO_TOP_OUT)/reports/eco_room_eco.txt
+
+eco-grt: $(ECO_TOP_OUT)/eco_5_grt.odb $(ECO_TOP_OUT)/reports/eco_room_eco.txt
 
 eco-room: $(ECO_TOP_OUT)/reports/eco_room_base.txt
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# top_route.tcl : incremental global and detailed routing of the ECO
+# top_route.tcl : incremental global routing of the ECO
 # ===========================================================================
 
 source [file dirname [info script]]/../flow/common.tcl
@@ -157,22 +157,3 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_read_ports $eco_reports/eco_5_grt_read_ports.rpt
-
-# ---------------------------------------------------------------------------
-# Detailed routing
-# ---------------------------------------------------------------------------
-
-# The router keeps the wires that are left and routes the rest, but its
-# first pass still visits the whole die.
-set route_passes 20
-detailed_route \
-  -output_drc      $eco_reports/eco_5_route_drc.rpt \
-  -droute_end_iter $route_passes \
-  -verbose 1
-
-set violations [detailed_route_num_drvs]
-puts "route: $violations routing violations"
-write_db $out/eco_5_route.odb
-if {![design_is_routed]} {
-  error "eco top_route: some nets are not routed"
-}
