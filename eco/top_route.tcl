@@ -57,6 +57,17 @@ puts "route: [dict size $touched] nets touched by the ECO, $wires routed wires r
 # Global routing
 # ---------------------------------------------------------------------------
 
+# The router makes a net resistance aware only when the timer gives it a
+# slack, and a net without constraints keeps its via-minimizing layers,
+# which are M2 and M3 for two buffer pins on M1. The constraints are
+# therefore read before the window opens, with the placement estimate as
+# the legalization stage times it.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layer M4
+estimate_parasitics -placement
+
 # The incremental router reroutes a net only when its pins move while the
 # window is open, and the edits were made in earlier sessions. The cells
 # of the touched nets are therefore set 5 um aside before the window
@@ -152,8 +163,5 @@ close $table
 
 write_db $out/eco_5_grt.odb
 
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_read_ports $eco_reports/eco_5_grt_read_ports.rpt
