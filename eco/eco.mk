@@ -180,6 +180,13 @@ $(ECO_TOP_OUT)/reports/eco_room_base.txt: $(ECO_TOP_BASE)/5_1_grt.odb scripts/ec
 $(ECO_TOP_OUT)/reports/eco_room_eco.txt: $(ECO_TOP_OUT)/eco_5_grt.odb scripts/eco_room.py
 	$(OPENROAD_PY) scripts/eco_room.py $< $@ --moved
 
+# The room report looks east of the die centre only. This one walks the
+# base's routed wires across the whole centre third, against the ECO
+# nets that cross each cut.
+$(ECO_TOP_OUT)/reports/eco_strip_cuts.txt: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_OUT)/eco_4_repair.odb \
+  eco/strip_cuts.py
+	$(OPENROAD_PY) eco/strip_cuts.py $< $(ECO_TOP_OUT)/eco_4_repair.odb $(ECO_TOP_OUT) $@
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
@@ -192,7 +199,8 @@ eco-top: eco-channel $(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/6_final.gds \
   $(ECO_TOP_OUT)/reports/eco_6_read_ports.rpt $(ECO_TOP_OUT)/reports/eco_count.txt \
   $(ECO_TOP_OUT)/reports/eco_room_eco.txt
 
-eco-grt: $(ECO_TOP_OUT)/eco_5_grt.odb $(ECO_TOP_OUT)/reports/eco_room_eco.txt
+eco-grt: $(ECO_TOP_OUT)/eco_5_grt.odb $(ECO_TOP_OUT)/reports/eco_room_eco.txt \
+  $(ECO_TOP_OUT)/reports/eco_strip_cuts.txt
 
 eco-room: $(ECO_TOP_OUT)/reports/eco_room_base.txt
 

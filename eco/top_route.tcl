@@ -7,10 +7,18 @@ source [file dirname [info script]]/eco_common.tcl
 
 set block [ord::get_db_block]
 
-# Same layers and adjustments as the base's global routing
+# Same layers and adjustments as the base's global routing, but for M2
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.15
 set_global_routing_layer_adjustment M6 0.10
+
+# Under u_channel_3 (x = 480 to 520 um on run T14's copy) the base's own
+# wires take 538 to 636 of M4's 697 tracks in the strip and 374 to 424
+# of M6's 441, and 146 to 208 ECO nets cross there. M2 keeps 256 to 354
+# free tracks, but 0.15 hides 130 of them, so the window saw 180 to 234
+# tracks in all and sent 137 nets round over the partitions. The base's
+# wires there are final, so M2 keeps 0.05 in the ECO's windows.
+set_global_routing_layer_adjustment M2 0.05
 
 # ---------------------------------------------------------------------------
 # Touched nets
