@@ -238,6 +238,13 @@ eco_rehearsal_2    The ECO scripts on a copy of run T14's routed top: 2,648
                    short at its median bit on M2 after global routing, with
                    14 detoured hops left, and detailed routing stopped over
                    16 GB. The wide rule would not fit the strip's M6.
+eco_rehearsal_3    The same on T14's copy to global routing only: the route
+                   stage reads its constraints before routing, so the hops
+                   take M4 and M6 (M2 from 183,064 to 21,337 um), and M2
+                   keeps 0.05 against the base's full M4 and M6 under
+                   u_channel_3 (overflow 0, 4 detoured nets); 97 failing
+                   read ports at 550 ps against 568 on the kit's wire
+                   figures, 542 against 508 on the fitted ones.
 channel_size       The channel counts 34,251 cells at synthesis with 32
                    expander lanes, 43% over the plan's 24,000. 16 lanes save
                    4% of the cells for half the line rate, so 32 stay.
