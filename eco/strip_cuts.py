@@ -118,7 +118,6 @@ for name in touched:
 # ---------------------------------------------------------------------------
 
 # The wires of the nets that the ECO rips up are left out.
-
 used = {cut: {name: set() for name in ADJUSTMENT} for cut in cuts}
 path = odb.dbWirePath()
 path_shape = odb.dbWirePathShape()
