@@ -165,6 +165,21 @@ T15   top_flow_12        global route    -106.7    -8,587.5     +4.3     0      
 TW2   top_flow_12        global route    -104.7    -2,138.5     +2.3     0          --      47,275     ``b2d937e``
                          (trial, side                                                                  (by hand,
                          bus wide)                                                                     T15's tree)
+T16   top_flow_13        placement       -3.6      -11.1        -11.6    --         --      36,756     ``8d883b9``
+T16   top_flow_13        clock tree      -6.1      -6.1         +7.4     --         --      41,424     ``8d883b9``
+T16   top_flow_13        global route    -93.7     -13,406.6    +7.1     0          --      48,159     ``8d883b9``
+T16   top_flow_13        detailed route, --        --           --       --         131     --         ``8d883b9``
+                         stopped                                                    after
+                                                                                    17
+                                                                                    passes
+TW4   top_flow_13        global route,   --        --           --       (first     --      --         ``c0e64d7``
+                         stopped (ID                                     route not                     (by hand,
+                         table M2 to M4                                  cleared)                      T16's tree)
+                         at 0.40)
+TW5   top_flow_13        global route    -90.5     -46,741.0    -3.7     0          --      --         ``a0c8a4d``
+                         (trial, ID                                                                    (by hand,
+                         table on one                                                                  T16's
+                         tap)                                                                          placement)
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
