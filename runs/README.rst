@@ -168,9 +168,9 @@ TW2   top_flow_12        global route    -104.7    -2,138.5     +2.3     0      
 T16   top_flow_13        placement       -3.6      -11.1        -11.6    --         --      36,756     ``8d883b9``
 T16   top_flow_13        clock tree      -6.1      -6.1         +7.4     --         --      41,424     ``8d883b9``
 T16   top_flow_13        global route    -93.7     -13,406.6    +7.1     0          --      48,159     ``8d883b9``
-T16   top_flow_13        detailed route, --        --           --       --         131     --         ``8d883b9``
-                         stopped                                                    after
-                                                                                    17
+T16   top_flow_13        detailed route  --        --           --       --         85      --         ``8d883b9``
+                                                                                    after
+                                                                                    20
                                                                                     passes
 TW4   top_flow_13        global route,   --        --           --       (first     --      --         ``c0e64d7``
                          stopped (ID                                     route not                     (by hand,

@@ -148,11 +148,16 @@ Pass  T14       T15       T16
 14    0         --        213
 15    --        --        153
 16    --        --        131
+17    --        --        131
+18    --        --        115
+19    --        --        108
+end   0         --        85
 ===== ========= ========= =========
 
-T15 was stopped after its tenth pass. T16's first two passes took 26 and
-35 minutes at 11 threads (peak 20.0 GB), and the later ones 3 to 10
-minutes each. The violations that the
+T15 was stopped after its tenth pass. T16 ran its 20 passes and ended
+with 85 violations and no antenna violation, and wrote its routed
+database. The stage took 16,383 s (T14: 5,264 s); its first two passes
+took 26 and 35 minutes at 11 threads (peak 20.0 GB). The violations that the
 stage writes after pass 5 lie mostly in the ID table, as in T15
 and T14:
 
@@ -224,11 +229,11 @@ can only be read on an extraction.
 5 State at the end of the record
 ================================
 
-T16's detailed routing was at 131 violations after its seventeenth pass
-when this record was written, in the same ID table hot spot, and the
-stage had not finished. The run ends with the working session, so T16
-has no routed database, extraction, ECO round or sign-off. T14's sign-off
-(SIGNOFF FAIL, setup -160.2 ps) stays the latest.
+T16's detailed routing ended with 85 violations after its 20 passes and
+wrote ``5_2_route.odb``. Its ECO stage had just started when this record
+was written, and it ends with the working session, so T16 has no
+extraction, ECO round or sign-off yet. T14's sign-off (SIGNOFF FAIL,
+setup -160.2 ps) stays the latest.
 
 Open after this record:
 
