@@ -154,18 +154,17 @@ foreach iterm $partition_pins tap [lsort -integer [dict keys $tap_nets]] {
 #
 # The registers of a cluster join one tap together, the one nearest to
 # their mean position. The read tracker lies across the middle of the
-# strip, where the trunk splits west and east at the clk pin, and on run
-# T14's global routing its ID table's worst path ran from a group_3
-# register to a group_4 one: the two clock paths share only the trunk's
-# first buffer, so 5% derating on each side of about 530 ps of tree
-# took about 50 ps of the path's 107.0 ps miss, which the reconvergence
-# credit cannot give back (top flow 11). With the read tracker (2,343
-# registers) as one cluster on tap 3, trial TT16's first global route
-# stopped four times, on GRT-0183 and then on GRT-0172 and GRT-0171 at
-# x = 568 to 571 um, y = 32 to 33 um, inside the table, even with the
-# marked nets over those cells kept on the signal layers. The list is
-# therefore empty until the router's failure there is understood.
-set tap_clusters {}
+# strip, where the trunk splits west and east at the clk pin, and on the
+# global routing of runs T14 and TW7 its worst paths ran from a group_3
+# register to a group_4 one a few micrometres away: the two clock paths
+# share only the trunk's first buffer, so 5% derating on each side of
+# about 530 ps of tree took about 50 ps of T14's 107.0 ps miss, and the
+# clocks of TW7's worst path (-94.3 ps) differed by 131.5 ps, which the
+# reconvergence credit cannot give back (top flows 11 and 14). The read
+# tracker is therefore one cluster. Trials TT16 and TW8 with the cluster
+# stopped in their first global route on GRT-0171, as did TW9 without it
+# (top flow 14), so the cluster is not what sets the router off.
+set tap_clusters {u_read_tracker}
 set cluster_taps [dict create]
 foreach prefix $tap_clusters {
   set sum 0.0
