@@ -32,6 +32,10 @@ TOP_PLACE_DENSITY := 0.50
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN  := 10
 
+# Setup margin of the sizing rounds on global routing, in ps, which covers
+# what the first extraction reads below the routing estimate
+TOP_SIZING_MARGIN := 60
+
 # The channel's GDS from its own flow
 CHANNEL_GDS := build/tdma_channel/6_final.gds
 
@@ -50,6 +54,7 @@ TOP_ENV := \
   FLOW_SDC=$(TOP_SDC) \
   FLOW_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   FLOW_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+  FLOW_SIZING_MARGIN=$(TOP_SIZING_MARGIN) \
   FLOW_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 # ---------------------------------------------------------------------------
@@ -221,7 +226,7 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/cts.hash
 # Routing
 # ---------------------------------------------------------------------------
 
-$(TOP_OUT)/grt.hash: private HASH_SETTINGS = $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
+$(TOP_OUT)/grt.hash: private HASH_SETTINGS = $(TOP_SETUP_MARGIN) $(TOP_SIZING_MARGIN) $(TOP_HOLD_MARGIN)
 $(TOP_OUT)/grt.hash: $(TOP_OUT)/4_cts.odb flow/top_global_route.tcl flow/top_clock.tcl flow/lite_latency.tcl \
   flow/report.tcl flow/common.tcl flow/top_budgets.tcl flow/top_fanout.tcl $(TOP_SDC_FILES)
 

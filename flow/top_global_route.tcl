@@ -484,6 +484,12 @@ closing_route "closing route"
 # (net18840, 654 um for 86 um; setup -667.5 ps), while the whole closing
 # routes of T15 with the side-bus rule, TW1, TW2 and TW3 left no net
 # detoured (top flow 12).
+#
+# The rounds size to a margin of their own. On run T16 the first
+# extraction read the same classes of paths 60 to 80 ps below this
+# stage's estimate (-172.0 against -93.7 ps, top flow 14), and the ECO
+# stage's threshold voltage swaps alone then gained about 80 ps, so the
+# rounds take such swaps and sizes here, where no wire moves for them.
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing -spef_file $out/5_1_grt_sizing.spef
   estimate_parasitics -placement
@@ -493,7 +499,7 @@ for {set round 1} {$round <= 2} {incr round} {
   use_lite_latency ss
   read_port_budgets $read_port_reserve
   repair_timing -setup \
-    -setup_margin   $::env(FLOW_SETUP_MARGIN) \
+    -setup_margin   $::env(FLOW_SIZING_MARGIN) \
     -repair_tns     100 \
     -max_passes     3 \
     -skip_buffering \
