@@ -16,6 +16,13 @@
 # equiv_simple it stops on the partitions' black boxes; the count that
 # equiv_simple left is then shown and the script fails.
 #
+# With EQUIV_MUX_UNDEF=1, an undefined value from a select out of range
+# takes the other input of its mux on both sides (opt_expr -mux_undef), as
+# synthesis does. That is needed against a commit whose RTL reads out of
+# range under the language standard, for example the completion arbiter
+# before commit e36925f, whose signed 3-bit index left slots 4 to 7
+# undefined. The verdict line then names that reading.
+#
 # Exit status 0 only when Yosys finished and reported every equivalence
 # cell proven; anything else (an elaboration error, a time-out, an
 # unproven cell or a summary line that is missing) fails.
@@ -34,6 +41,12 @@ done
 
 gold_files="$work/gold/tdma_pkg.sv $(ls "$work"/gold/*.sv | grep -v '/tdma_pkg.sv$' | tr '\n' ' ')"
 gate_files="rtl/tdma_pkg.sv $(ls rtl/*.sv | grep -v '/tdma_pkg.sv$' | tr '\n' ' ')"
+reading="the language standard's reading"
+undef_step=""
+if [ "${EQUIV_MUX_UNDEF:-0}" = 1 ]; then
+  reading="synthesis's reading of undefined selects (opt_expr -mux_undef)"
+  undef_step="opt_expr -mux_undef"
+fi
 libs="read_liberty -lib $lib_dir/fakeregfile_128x64.lib
 read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
 
@@ -41,13 +54,15 @@ cat > "$work/equiv.ys" <<EOF
 $libs
 read_slang --ignore-assertions --blackboxed-module tdma_channel --top tdma $gold_files
 hierarchy -top tdma
-proc; flatten; memory; opt_clean
+proc; $undef_step
+flatten; memory; opt_clean
 rename tdma gold
 design -stash gold
 $libs
 read_slang --ignore-assertions --blackboxed-module tdma_channel --top tdma $gate_files
 hierarchy -top tdma
-proc; flatten; memory; opt_clean
+proc; $undef_step
+flatten; memory; opt_clean
 rename tdma gate
 design -stash gate
 design -copy-from gold -as gold gold
@@ -78,7 +93,7 @@ proven=$(sed -E 's/.*Of those cells ([0-9]+) are proven and ([0-9]+) are unprove
 unproven=$(sed -E 's/.*Of those cells ([0-9]+) are proven and ([0-9]+) are unproven.*/\2/' <<< "$summary")
 if [ "$unproven" -ne 0 ] || [ "$proven" -eq 0 ]; then
   grep 'Unproven \$equiv' "$work/equiv.log" | head -n 10 || true
-  echo "equiv_rtl: FAIL, $proven proven and $unproven unproven against $commit"
+  echo "equiv_rtl: FAIL, $proven proven and $unproven unproven against $commit, with $reading"
   exit 1
 fi
-echo "equiv_rtl: PASS, all $proven equivalence cells proven against $commit"
+echo "equiv_rtl: PASS, all $proven equivalence cells proven against $commit, with $reading"
