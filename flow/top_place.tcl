@@ -195,6 +195,38 @@ puts [format "top_place: reset copies placed from x %.3f um" \
   [ord::dbu_to_microns [lindex [[lindex $reset_flops 0] getLocation] 0]]]
 
 # ---------------------------------------------------------------------------
+# Completion slots and arbiter
+# ---------------------------------------------------------------------------
+
+# Each completion slot register takes its channel's cpl_* outputs, and the
+# arbiter selects one slot into the output register at the west end. Left
+# to the placer, the slot registers followed their channels from x = 22 to
+# 738 um while the arbiter sat at 385 um, so the select ran from there to
+# the far slots and back to the output register, -163.7 ps at placement
+# (run T17, top flow 15). The slots and the arbiter's state are fixed as
+# one block at 28% of the core's width: the slot from u_channel_7 is then
+# about 740 um from its pin within the 600 ps that the partition leaves
+# outside, and the select about 300 um from the output register.
+set completion_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_complete\.(slot_tag|slot_status|slot_valid|last_grant|winner_last|winner_onward|granted_last)} $name]} {
+    lappend completion_flops $name
+  }
+}
+if {[llength $completion_flops] != 109} {
+  error "top_place: found [llength $completion_flops] completion slot and arbiter flops, want 109"
+}
+set completion_flops [lmap name [lsort -dictionary $completion_flops] {$block findInst $name}]
+set completion_x [expr {[$core xMin] + ([$core xMax] - [$core xMin]) * 28 / 100}]
+set first_row [expr {[llength $strip_rows] * 5 / 8}]
+for {set index 0} {$index < 4} {incr index} {
+  set row [lindex $strip_rows [expr {$first_row + $index}]]
+  place_on_row [lrange $completion_flops [expr {$index * 28}] [expr {$index * 28 + 27}]] $row $completion_x
+}
+puts [format "top_place: completion flops placed from x %.3f um" [ord::dbu_to_microns $completion_x]]
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
