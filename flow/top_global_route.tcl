@@ -256,12 +256,16 @@ file delete $reports/grt_detours.rpt
 # router put such hops of the side bus and the descriptor bus on M2 at 46
 # ohm/um: the side bus into u_channel_0 read -123.7 ps at SS in run T10.
 # Each partition input on a net over long_net_span um is given a buffer
-# of its own 1.5 um below its pin, so that the long net itself has no
+# of its own in the top row below its pin, under the routing band that
+# the grid stage keeps free of rows, so that the long net itself has no
 # partition pin and reaches the clock layers, and only the short stub
 # keeps the signal layers. On T10's tree this took global routing TNS at
 # SS from -29,028.5 to -4,340.1 ps (top flow 7, trial S1).
 proc partition_stubs {} {
   set block [ord::get_db_block]
+  set property [odb::dbIntProperty_find $block strip_halo]
+  if {$property eq "NULL"} { error "top_global_route: the database holds no strip_halo" }
+  set halo [ord::dbu_to_microns [$property getValue]]
   set span [expr {round($::long_net_span * [$block getDbUnitsPerMicron])}]
   set count 0
   set nets {}
@@ -281,7 +285,7 @@ proc partition_stubs {} {
       set inst [$iterm getInst]
       set pin_box [$iterm getBBox]
       set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-      set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - 1.5}]
+      set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $halo - 0.5}]
       set name [$inst getName]/[[$iterm getMTerm] getName]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $name] \
         -location [list $x $y] -buffer_name partition_stub_$count -net_name partition_stub_${count}_net

@@ -16,6 +16,49 @@ tapcell \
   -halo_width_y   2
 
 # ---------------------------------------------------------------------------
+# Routing band under the partitions
+# ---------------------------------------------------------------------------
+
+# The partitions' south pins (512 of rd_data each, beside the side bus and
+# the control inputs) drop into the strip, and the repeaters of those
+# buses settled in the rows right under them. On run T17's first global
+# route the rows from 32 to 34.8 um held 203,485 um of rd_data's
+# horizontal route, about twice their tracks, and the router's maze
+# stopped there on GRT-0183 and GRT-0171 in every attempt (top flow 15).
+# The rows within 7 um of the partitions' south edge are removed with
+# their taps, so that the buses run lower with free tracks above them.
+# On a copy of T17's tree stage legalized so, the route ended with no
+# overflow after two extra passes, where a band of 5 um still stopped.
+set strip_halo 7.0
+set block [ord::get_db_block]
+set partition_south [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition_south [expr {min($partition_south, [[$inst getBBox] yMin])}]
+  }
+}
+set band_south [expr {$partition_south - [ord::microns_to_dbu $strip_halo]}]
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_south && [$box yMin] < $partition_south} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  if {[$box yMax] > $band_south && [$box yMin] < $partition_south} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+odb::dbIntProperty_create $block strip_halo [ord::microns_to_dbu $strip_halo]
+puts "top_pdn: $removed_rows rows and $removed_taps taps removed within $strip_halo um of the partitions' south edge"
+
+# ---------------------------------------------------------------------------
 # Supply nets
 # ---------------------------------------------------------------------------
 
