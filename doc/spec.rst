@@ -795,6 +795,16 @@ dont_touch, so that repair never resizes or removes them. Each write port's
 top pins sit at the die edge directly above its partition's north pins.
 Placed on this floorplan, every buffer stands within 0.2 um in x of its
 partition pin, and the band holds no other cell but taps.
+The strip keeps a routing band of 7 um under the partitions' south edge,
+where the grid step removes the rows and their taps. Each partition takes
+its 512 ``rd_data`` bits and the side bus at that edge, and with rows up
+to the 2 um halo the bus repeaters settled right under the pins, where one
+row of cells offers 29 horizontal tracks and the read data bus alone asked
+for about 60. The global router's maze then stopped in every attempt
+(top flow 15). With the band, the buses run below it and the
+band's tracks stay free for them. The strip keeps 26.5 um of rows, of which
+the cells of its centre third fill 31% (run T18's placement).
+
 ``u_channel_k`` has its lower-left corner at x = 3.456 + 146.880k um,
 y = 36.72 um. The partition origins lie on a grid of 0.576 um in x (the M3,
 M5 and M7 pitches) and 2.16 um in y (the M4 pitch and the row), so that

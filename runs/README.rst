@@ -43,10 +43,13 @@ F8    channel_flow_8     ECO round 1,    -10.7     -79.1      +7.8     0        
 F9    channel_flow_9     placement       -22.6     -4,262.7   -1.0     --         --           --         --      ``92adf6f``
 F9    channel_flow_9     ECO round 1,    +21.3     0          +7.8     0          0 (router)   5,776.7    48.9    ``33b3fed``
                          final
+F10   top_flow_15        ECO round 1,    +21.3     0          +7.8     0          0 (router)   5,776.7    48.9    ``2812071``
+                         final
 ===== ================== =============== ========= ========== ======== ========== ============ ========== ======= ====================
 
-F5's and F6's final figures are timed on the extracted parasitics of their
-final stage. F2's -1,218 ps was the scan enable net at the functional clock, repaired
+F10 is F9's flow built again from an empty build folder (top flow 15),
+and gives its figures exactly. F5's and F6's final figures are timed on
+the extracted parasitics of their final stage. F2's -1,218 ps was the scan enable net at the functional clock, repaired
 for slew into a chain of buffers. F3 was stopped in its fourth detailed
 routing pass when F4's smaller floorplan replaced it.
 
@@ -203,6 +206,21 @@ TW8   top_flow_14        clock tree      -14.0     -123.4       +7.2     --     
 TW8   top_flow_14        global route,   --        --           --       --         --      --         ``e8cdd65``
                          stopped
                          (GRT-0171)
+T17   top_flow_15        placement       -163.7    -779.6       -11.9    --         --      36,596     ``b6056c1``
+T17   top_flow_15        clock tree      -144.8    -881.0       +7.8     --         --      41,309     ``b6056c1``
+T17   top_flow_15        global route,   --        --           --       --         --      --         ``b6056c1``
+                         stopped
+                         (GRT-0183,
+                         GRT-0171)
+TW11  top_flow_15        placement       -0.3      -0.3         -10.9    --         --      36,600     ``9ec5bc0``
+                         (trial, 4
+                         threads)
+TW11  top_flow_15        clock tree      -20.4     -32.0        +7.9     --         --      41,657     ``9ec5bc0``
+TW11  top_flow_15        global route,   --        --           --       --         --      --         ``9ec5bc0``
+                         stopped
+T18   top_flow_15        placement       0.0       0            -9.6     --         --      36,707     ``bb14ec4``
+T18   top_flow_15        clock tree      -10.2     -10.2        +7.3     --         --      41,783     ``bb14ec4``
+T18   top_flow_15        global route    0.0       0            -8.8     0          --      48,271     ``bb14ec4``
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -236,6 +254,12 @@ its first route stopped on GRT-0183 after 35 extra passes with overflow
 left. T13 is the lane run again on the next RTL and flow, and TT14 a
 trial outside make at 4 threads on the RTL after it, and TT15 the same
 with the read port reserve in the repair (top flow 10).
+T17 is the top lane of the ``make signoff`` of top flow 15 from an empty
+build folder, and TW11 a trial of its placement with the completion block
+fixed, outside make at 4 threads. The trial branches of top flow 14 (TW8,
+TW10) were not kept in the repository, so their commits are named there
+but cannot be checked out. T18 is the top lane of the next ``make signoff``, after the
+routing band of top flow 15, section 3.
 
 3 Other records
 ===============

@@ -1,0 +1,199 @@
+.. ===========================================================================
+.. top_flow_15.rst : clean rebuild, completion block, routing band
+.. ===========================================================================
+
+==================================================================
+Top flow 15: a rebuild from an empty folder and the routing band
+==================================================================
+
+``make signoff`` was started from an empty build folder on commit
+``2812071`` and restarted on ``b6056c1`` once the completion arbiter of
+section 2 had been merged, before the top had passed its floorplan. The
+channel's stages were taken from the first start, whose content stamps
+they kept. The channel lane (F10) rebuilt the signed-off channel and
+passed sign-off again. The top lane (T17) stopped in its first global
+route on the router's maze errors, as trials TW8 and TW9 had. This record
+finds the cause of those errors, gives the fix, and lists the run that
+followed (T18).
+
+1 Channel lane
+==============
+
+The channel was built to GDS in 2,962 s at 8 threads and signed off in
+1,043 s at ``-j 4``. The figures equal those of run F9, as the RTL, the
+scripts and the thread count are the same.
+
+============================ ================ ================
+Figure                       F9 (channel      F10 (this run)
+                             flow 9)
+============================ ================ ================
+setup at SS, extracted (ps)  +21.3            +21.3
+hold at FF, extracted (ps)   +7.8             +7.8
+cells                        42,165           42,165
+utilization (%)              48.9             48.9
+sign-off                     SIGNOFF PASS     SIGNOFF PASS, 29 checks (CS11)
+============================ ================ ================
+
+The channel's own checks in the same run (floorplan and scan targets, scan
+flush, four-state simulation) passed. CS11's verdict line reads::
+
+    SIGNOFF PASS tdma_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+2 Completion arbiter
+====================
+
+On run T16's first extraction the completion arbiter's select missed setup
+by 85.4 ps (``u_complete.winner_last`` to ``u_complete.cpl_tag``, top flow
+14). Commit ``e36925f`` gives the search its pointer as a mask of the slots
+at or after it, with one mask for the last grant and one for the last
+winner chosen by ``granted_last`` at the search's input, a one-hot winner
+and an AND-OR payload select. Synthesized alone, the longest register path
+into ``cpl_tag`` went from 20 to 14 levels, and from 1,053 to 512 ps
+mapped to LVT at SS without wires.
+
+The old search indexed the slots with ``3'(int'(grant_after) + step)``,
+which the language standard makes a signed 3-bit value, so that slots 4 to
+7 read out of range. Synthesis and Verilator resolve the select as
+intended, while Icarus Verilog and the equivalence script's reading follow
+the standard. ``scripts/equiv_rtl.sh`` against ``3303d47`` therefore leaves
+17 cells unproven in its default reading, and proves all 17,388 with
+``EQUIV_MUX_UNDEF=1``, which reads undefined selects as synthesis does
+(commit ``502d109``). A planted fault in the new winner search fails that
+reading by 16 cells. The bench passes 15 of 15 runs and coverage passes
+on ``b6056c1``.
+
+In T17's placement the arbiter's state sat at x = 385 um, its slot
+registers from x = 22 to 738 um, near their channels, and the output
+register at 20 um, so the select ran out to the far slots and back: the
+worst path at placement was ``granted_last`` to ``cpl_tag[2]`` at -163.7
+ps, and -144.8 ps at the tree stage. Commit ``9ec5bc0`` fixes the slots
+and the arbiter's state (109 flops) as one block at 28% of the core's
+width, about 740 um from u_channel_7's pins and 300 um from the output
+register. Trial TW11 (``make build/tdma/4_cts.odb TOP_THREADS=4``, branch
+``trial-completion-place``) read the figures below.
+
+=============================== ============== ==============
+Figure                          T17            TW11
+                                ``b6056c1``    ``9ec5bc0``
+=============================== ============== ==============
+threads                         11             4
+placement setup (ps), TNS       -163.7, -779.6 -0.3, -0.3
+tree stage setup (ps), TNS      -144.8, -881.0 -20.4, -32.0
+completion's worst path, tree   -144.8         +19.3
+stage (ps)
+hold at FF, lite latency (ps)   +7.8           +7.9
+skew, insertion (ps)            54.6, 563.8    55.0, 564.2
+=============================== ============== ==============
+
+TW11's worst tree-stage paths are the side bus into u_channel_6 and
+u_channel_7 (-20.4 and -11.6 ps). The read tracker's registers hang on
+tap 3 as one cluster in both runs (commit ``eccbe04``), and no issue
+decision path is among the worst.
+
+3 The router's maze errors
+==========================
+
+T17's first global route stopped four times, as TW8 and TW9 had::
+
+    [ERROR GRT-0183] Net net15366: heap underflow during 3D maze routing.
+    grt: route attempt 1 stopped on GRT-0183 at net15366, which keeps the signal layers from now on
+    [ERROR GRT-0171] Invalid index for position (1112, 58).
+
+TW11 stopped in the same way at cells (859, 52) and (854, 58). Probes ran
+the stage's first route alone on a copy of T17's tree stage, with a change
+before the route:
+
+===================================== ============================ =========
+Probe                                 Change                       Result
+===================================== ============================ =========
+none                                  --                           GRT-0183
+                                                                   at
+                                                                   net15366
+unmark                                every long net keeps the     GRT-0183
+                                      signal layers                at
+                                                                   net15968
+tree rules                            the tree builder's 20 rules  GRT-0183
+                                      taken off                    at
+                                                                   net16574
+no maze                               ``-congestion_iterations 0`` routed,
+                                                                   overflow
+                                                                   left
+band 5 um                             rows and taps removed within GRT-0183
+                                      5 um of the partitions       at
+                                                                   net15365
+band 7 um                             the same within 7 um         routed, 0
+                                                                   overflow
+read data rows                        each rd_data bit's repeaters routed, 0
+                                      and stubs in one of 16 rows  overflow
+                                      below the partitions
+===================================== ============================ =========
+
+The router's 3D maze moves a wire only along an edge with a free track, so
+it stops when the region around a net has none left. Every net it stopped
+on was a hop of ``rd_data`` or ``rd_err`` into partition 3 or 4, with its
+pins in the rows right under the partitions. The route without the maze
+shows why: of its 82,672 overflow in the congestion map, 53,162 lies in
+the horizontal edges from 32 to 34 um, where one cell row offers 29 tracks
+and carried up to 61. The route's guides there hold 203,485 um of
+``rd_data`` on 2,096 nets, against 17,060 um of ``desc_word``, the next.
+The repeaters of the 512-bit read data bus, which feeds every partition
+from its south edge, settled in the top rows of the strip under the
+partitions' pins, and the partitions above offer no horizontal track.
+
+Commit ``bb14ec4`` removes the rows and taps within 7 um of the partitions'
+south edge in the grid stage, and puts each stub in the top row left below
+its pin. The read data rows of the last probe are kept in reserve.
+
+4 Further changes in the run
+============================
+
+* The read tracker's registers as one cluster on tap 3 (``eccbe04``), so
+  that the issue decision no longer crosses the trunk's first split (TW7:
+  131.5 ps between launch and capture clocks).
+* The global routing stage's sizing rounds size to a 60 ps margin of their
+  own (``3303d47``), since T16's first extraction read the same classes
+  60 to 80 ps below the stage's estimate.
+
+5 Run T18
+=========
+
+``make signoff`` on ``bb14ec4`` started at 22:53, with the channel's
+stages kept and the channel's sign-off run again (CS12, SIGNOFF PASS, 29
+checks, 1,048 s). The top's grid stage removed 74 row segments and 585
+taps. Its first route needed two extra passes and ended with no overflow,
+and the global routing stage took 1,865 s (T16: 3,713 s).
+
+=============================== ============== ============== ==============
+Figure                          T16            TW7            T18
+                                ``8d883b9``    ``9984d67``    ``bb14ec4``
+=============================== ============== ============== ==============
+placement setup (ps), TNS       -3.6, -11.1    -42.5, -42.5   0.0, 0
+tree stage setup (ps), TNS      -6.1, --       -33.0, -122.3  -10.2, -10.2
+tree stage skew, insertion (ps) 54.8, 564.3    55.0, 564.2    54.8, 564.0
+global routing setup (ps), TNS  -93.7,         -94.3,         0.0, 0
+                                -13,406.6      -9,387.9
+hold at FF, lite latency (ps)   +7.1           -40.1          -8.8 (TNS
+                                                              -44.4)
+skew, insertion at global       82.2, 607.1    57.5, 578.6    90.1, 617.7
+routing (ps)
+standard cells                  48,159         47,611         48,271
+SLVT share                      6.7%           4.4%           8.9%
+=============================== ============== ============== ==============
+
+The stage's worst setup path is ``u_id_table.head_valid[0]`` into the AR
+entries (+6.6 ps, 16 levels), then ``rd_data`` into ``u_channel_0`` (+9.8
+ps). The sizing rounds' own lines read -126.2 and -128.7 ps, timed
+without ``lite_clk``'s latency, which the stage's report applies.
+
+The balance on global routing puts the tracker's group, now 2,845 flops
+on tap 3, latest before the balance (590.6 to 614.0 ps), and the balance
+delays the partitions and the other groups to it, so skew (90.1 ps) and
+insertion (617.7 ps) read above the 85 and 575 ps that the specification
+asks on extraction. The stage's wire figures overstate the trunk (top
+flow 8), so the extraction decides.
+
+``scripts/eco_room.py`` on the stage's database reads 1,127 of the 1,907
+signal tracks (59.1%) at the worst cut east of the centre (x = 587.7 um),
+1,425 (74.7%) with the read bus moved there in pin order, against the
+plan's 60%. The east third has 638,601 free sites (9.1% taken), 10.3%
+after the ECO's 1,200 buffers.
