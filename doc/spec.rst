@@ -1142,7 +1142,11 @@ M7) 835 and 1,420 (75.2%) at x = 607.1 um, with 417 of the 441 signal
 tracks of M6 taken there. On the delivery-target RTL, run T13 (global
 routing stage of commit ``ddb7413``) read 846 and 1,431 (75.8%), and
 trial TT14 (RTL of commit ``0d8a844``) 866 and 1,451 (76.8%), with 7.6%
-of the east third's sites taken (top flow 10).
+of the east third's sites taken (top flow 10). Run T18 (global routing stage of commit
+``bb14ec4``, with the routing band under the partitions) read 1,127 of
+1,907 signal tracks (59.1%) for the base at x = 587.7 um and 1,425
+(74.7%) with the read bus in pin order, with 9.1% of the east third's
+sites taken and 10.3% after the ECO's 1,200 buffers (top flow 15).
 
 =========================================== ============== ============== ================
 Figure                                      T10, base with TM, base with  ECO rehearsal
