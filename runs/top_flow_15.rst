@@ -100,8 +100,11 @@ T17's first global route stopped four times, as TW8 and TW9 had::
     [ERROR GRT-0171] Invalid index for position (1112, 58).
 
 TW11 stopped in the same way at cells (859, 52) and (854, 58). Probes ran
-the stage's first route alone on a copy of T17's tree stage, with a change
-before the route:
+the stage's first route alone on a copy of T17's tree stage at 4 and 11
+threads, with a change before the route (``scripts/probes``:
+``grt_first_route.py`` cuts the stage after its first route, and
+``band_rows.tcl`` and ``read_data_rows.tcl`` make the last three
+changes):
 
 ===================================== ============================ =========
 Probe                                 Change                       Result
@@ -134,7 +137,7 @@ on was a hop of ``rd_data`` or ``rd_err`` into partition 3 or 4, with its
 pins in the rows right under the partitions. The route without the maze
 shows why: of its 82,672 overflow in the congestion map, 53,162 lies in
 the horizontal edges from 32 to 34 um, where one cell row offers 29 tracks
-and carried up to 61. The route's guides there hold 203,485 um of
+and carried up to 61. The route's guides there hold (``band_nets.py``) 203,485 um of
 ``rd_data`` on 2,096 nets, against 17,060 um of ``desc_word``, the next.
 The repeaters of the 512-bit read data bus, which feeds every partition
 from its south edge, settled in the top rows of the strip under the
