@@ -103,8 +103,8 @@ TW11 stopped in the same way at cells (859, 52) and (854, 58). Probes ran
 the stage's first route alone on a copy of T17's tree stage at 4 and 11
 threads, with a change before the route (``scripts/probes``:
 ``grt_first_route.py`` cuts the stage after its first route, and
-``band_rows.tcl`` and ``read_data_rows.tcl`` make the last three
-changes):
+``unmark_long_nets.tcl``, ``no_tree_rules.tcl``, ``band_rows.tcl`` and
+``read_data_rows.tcl`` make the changes):
 
 ===================================== ============================ =========
 Probe                                 Change                       Result
