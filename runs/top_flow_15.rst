@@ -192,8 +192,20 @@ The balance on global routing puts the tracker's group, now 2,845 flops
 on tap 3, latest before the balance (590.6 to 614.0 ps), and the balance
 delays the partitions and the other groups to it, so skew (90.1 ps) and
 insertion (617.7 ps) read above the 85 and 575 ps that the specification
-asks on extraction. The stage's wire figures overstate the trunk (top
-flow 8), so the extraction decides.
+asks on extraction.
+
+Trial TW12 (commit ``c14bc5d``, kept in the history by a merge that takes none of it, on T18's placement, tree and
+global routing stages again at 11 threads) hung the tracker's registers
+east of their median x on a second group root on tap 3, 1,625 and 1,220
+flops. Its global routing read 0.0 ps (worst path +9.3 ps), hold -7.9 ps,
+and skew 87.5 ps and insertion 622.0 ps: group 3 still came latest
+before the balance (603.8 to 619.2 ps), so the group's size is not what
+makes it late, and the split was not taken. On the stage's wire figures
+every group's tree reads about 85 ps later than at the tree stage and
+the partitions' paths about 16 ps later, so the balance delays four
+partitions by about 42 ps. Run T14's sign-off read a mean ``clk`` arrival
+of 515.8 ps and clock skew of 47.3 ps on its extraction, where its global
+routing had read skew and insertion higher, so the extraction decides.
 
 ``scripts/eco_room.py`` on the stage's database reads 1,127 of the 1,907
 signal tracks (59.1%) at the worst cut east of the centre (x = 587.7 um),
