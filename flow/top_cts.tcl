@@ -166,6 +166,7 @@ foreach iterm $partition_pins tap [lsort -integer [dict keys $tap_nets]] {
 # (top flow 14), so the cluster is not what sets the router off.
 set tap_clusters {u_read_tracker}
 set cluster_taps [dict create]
+set cluster_median [dict create]
 foreach prefix $tap_clusters {
   set sum 0.0
   set count 0
@@ -177,12 +178,23 @@ foreach prefix $tap_clusters {
   }
   if {$count == 0} { error "top_cts: no register in the cluster $prefix" }
   dict set cluster_taps $prefix [tap_of [expr {round($sum / $count)}]]
+  set xs [lsort -integer [lmap iterm $register_pins {
+    if {![string match "${prefix}*" [[$iterm getInst] getName]]} continue
+    lindex [$iterm getAvgXY] 1
+  }]]
+  dict set cluster_median $prefix [lindex $xs [expr {[llength $xs] / 2}]]
   puts "top_cts: cluster $prefix, $count registers, on tap [dict get $cluster_taps $prefix]"
 }
+# A cluster's registers east of its median join a second group root on
+# the same tap, numbered eight above it, so that neither tree is deeper
+# than the others.
 proc register_tap {iterm x} {
   set name [[$iterm getInst] getName]
   dict for {prefix tap} $::cluster_taps {
-    if {[string match "${prefix}*" $name]} { return $tap }
+    if {[string match "${prefix}*" $name]} {
+      if {$x > [dict get $::cluster_median $prefix]} { return [expr {$tap + 8}] }
+      return $tap
+    }
   }
   return [tap_of $x]
 }
@@ -201,11 +213,11 @@ foreach iterm $register_pins {
 set group_roots [dict create]
 set group_nets {}
 dict for {tap members} $group_pins {
-  set x [lindex $tap_xs $tap]
+  set x [lindex $tap_xs [expr {$tap % 8}]]
   set root [clock_buffer clk_group_$tap BUFx12_ASAP7_75t_L $x $trunk_y]
   set net [clock_net clk_group_${tap}_net]
   [$root findITerm Y] connect $net
-  [$root findITerm A] connect [dict get $tap_nets $tap]
+  [$root findITerm A] connect [dict get $tap_nets [expr {$tap % 8}]]
   foreach iterm $members { $iterm connect $net }
   dict set group_roots $tap $root
   lappend group_nets [$net getName]
