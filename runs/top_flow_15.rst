@@ -194,10 +194,10 @@ delays the partitions and the other groups to it, so skew (90.1 ps) and
 insertion (617.7 ps) read above the 85 and 575 ps that the specification
 asks on extraction.
 
-Trial TW12 (commit ``c14bc5d``, kept in the history by a merge that takes none of it, on T18's placement, tree and
-global routing stages again at 11 threads) hung the tracker's registers
-east of their median x on a second group root on tap 3, 1,625 and 1,220
-flops. Its global routing read 0.0 ps (worst path +9.3 ps), hold -7.9 ps,
+Trial TW12 (commit ``c14bc5d``, kept in the history by a merge that
+takes none of it) ran T18's tree and global routing stages again on its
+placement at 11 threads, with the tracker's registers east of their
+median x on a second group root on tap 3 (1,625 and 1,220 flops). Its global routing read 0.0 ps (worst path +9.3 ps), hold -7.9 ps,
 and skew 87.5 ps and insertion 622.0 ps: group 3 still came latest
 before the balance (603.8 to 619.2 ps), so the group's size is not what
 makes it late, and the split was not taken. On the stage's wire figures
