@@ -207,6 +207,16 @@ partitions by about 42 ps. Run T14's sign-off read a mean ``clk`` arrival
 of 515.8 ps and clock skew of 47.3 ps on its extraction, where its global
 routing had read skew and insertion higher, so the extraction decides.
 
+.. image:: top_flow_15_place.png
+   :width: 100%
+
+T18's placement is drawn above (``flow/top_image.tcl`` on its
+``3_3_place.odb``, reduced to 64 colours), with the partitions along the
+north edge and the strip's cells in red. The dark band under the
+partitions is the routing band with no rows, the completion block stands
+at 28% of the width, and the read tracker and the ID table fill the
+middle of the strip.
+
 ``scripts/eco_room.py`` on the stage's database reads 1,127 of the 1,907
 signal tracks (59.1%) at the worst cut east of the centre (x = 587.7 um),
 1,425 (74.7%) with the read bus moved there in pin order, against the
