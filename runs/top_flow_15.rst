@@ -222,3 +222,31 @@ signal tracks (59.1%) at the worst cut east of the centre (x = 587.7 um),
 1,425 (74.7%) with the read bus moved there in pin order, against the
 plan's 60%. The east third has 638,601 free sites (9.1% taken), 10.3%
 after the ECO's 1,200 buffers.
+
+6 T18's detailed routing
+========================
+
+T18's detailed routing started at 23:38 at 11 threads. The violations
+after each pass are listed below beside T14's and T16's (top flow 13).
+
+===== ========= ========= =========
+Pass  T14       T16       T18
+===== ========= ========= =========
+0     41,891    60,480    47,933
+1     12,321    18,518    8,219
+2     11,570    17,410    6,965
+3     2,442     5,809     843
+4     1,048     3,444     207
+5     531       2,569     89
+6     346       1,963     58
+7     259       1,687     52
+8     185       1,500     52
+===== ========= ========= =========
+
+Passes 0 to 2 took about 27, 33 and 20 minutes, and the passes from the
+fourth on about 4 to 5 minutes each. The 89 violations that the stage
+wrote after pass 5 (``route_drc.rpt-5.rpt``) lie mostly in the ID table at
+x = 500 to 550 um on M2 to M4 (59), many of them spacing to the supply
+rails and straps, and at the west end near x = 150 um (16). With the
+density of 0.50 and the routing band, the table's violations after pass
+5 fell from T16's 2,569 to 89.
