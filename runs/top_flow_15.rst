@@ -242,11 +242,12 @@ Pass  T14       T16       T18
 7     259       1,687     52
 8     185       1,500     52
 9     132       1,316     1
-10    39        991       0
+10    39        991       1
+11    20        589       0
 ===== ========= ========= =========
 
 The stage ended with no routing violation and no antenna violation after
-eleven passes, in 8,391 s with pin access (T14: 5,264 s, T16: 16,383 s).
+twelve passes, in 8,391 s with pin access (T14: 5,264 s, T16: 16,383 s).
 Passes 0 to 2 took about 27, 33 and 20 minutes, and the passes from the
 fourth on about 4 to 5 minutes each. The 89 violations that the stage
 wrote after pass 5 (``route_drc.rpt-5.rpt``) lie mostly in the ID table at
