@@ -221,6 +221,7 @@ TW11  top_flow_15        global route,   --        --           --       --     
 T18   top_flow_15        placement       0.0       0            -9.6     --         --      36,707     ``bb14ec4``
 T18   top_flow_15        clock tree      -10.2     -10.2        +7.3     --         --      41,783     ``bb14ec4``
 T18   top_flow_15        global route    0.0       0            -8.8     0          --      48,271     ``bb14ec4``
+T18   top_flow_15        detailed route  --        --           --       --         0       --         ``bb14ec4``
 TW12  top_flow_15        global route    0.0       0            -7.9     0          --      --         ``c14bc5d``
                          (trial, tracker                                                               (T18's
                          on two roots)                                                                 placement)
