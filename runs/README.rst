@@ -222,6 +222,13 @@ T18   top_flow_15        placement       0.0       0            -9.6     --     
 T18   top_flow_15        clock tree      -10.2     -10.2        +7.3     --         --      41,783     ``bb14ec4``
 T18   top_flow_15        global route    0.0       0            -8.8     0          --      48,271     ``bb14ec4``
 T18   top_flow_15        detailed route  --        --           --       --         0       --         ``bb14ec4``
+T18   top_flow_15        first           -41.2     --           -14.3    --         0       48,271     ``bb14ec4``
+                         extraction (ECO
+                         stage)
+T18   top_flow_15        after SLVT      -0.3      --           -14.3    --         0       48,271     ``bb14ec4``
+                         swaps; ECO
+                         routing
+                         stopped
 TW12  top_flow_15        global route    0.0       0            -7.9     0          --      --         ``c14bc5d``
                          (trial, tracker                                                               (T18's
                          on two roots)                                                                 placement)
@@ -263,7 +270,9 @@ build folder, and TW11 a trial of its placement with the completion block
 fixed, outside make at 4 threads. The trial branches of top flow 14 (TW8,
 TW10) were not kept in the repository, so their commits are named there
 but cannot be checked out. T18 is the top lane of the next ``make signoff``, after the
-routing band of top flow 15, section 3.
+routing band of top flow 15, section 3; its extraction rows are read with
+``lite_clk``'s latency, as the ECO stage times them, and give no TNS,
+since the round report's TNS (-1,186.6 ps) is read without it.
 
 3 Other records
 ===============

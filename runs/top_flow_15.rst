@@ -255,3 +255,40 @@ x = 500 to 550 um on M2 to M4 (59), many of them spacing to the supply
 rails and straps, and at the west end near x = 150 um (16). With the
 density of 0.50 and the routing band, the table's violations after pass
 5 fell from T16's 2,569 to 89.
+
+7 T18's first extraction
+========================
+
+The ECO stage extracted the routed top at 01:52 and read, with
+``lite_clk``'s latency applied::
+
+    eco: extracted setup -41.2 ps, hold -14.3 ps, 21 slew and capacitance misses
+    eco: after threshold voltage swaps setup -0.3 ps, hold -14.3 ps, 20 slew and capacitance misses
+    eco: routes 917 nets again, 455 cells new, resized or moved, 58 cells swapped in threshold voltage in place
+
+The stage's round report (``eco_round_1_worst_paths.rpt``) is read
+without ``lite_clk``'s latency, and its five worst lines are paths from
+``power_on_rst_n_reg`` into the register file's ``ctrl_field`` flops in
+the ``lite_clk`` domain (-138.4 to -121.2 ps), which the stage's own
+reading, with the latency, does not show. The worst paths of that reading
+are listed below.
+
+================================================== ========= =========
+Path (start to worst endpoint)                     Slack     Levels
+                                                   (ps)
+================================================== ========= =========
+``u_spine.rd_data`` into ``u_channel_0/rd_data``   -41.2     7
+``u_id_table.head_valid[0]`` into ``ar_entry``     -18.8     16
+``u_id_table.head_valid[0]`` into ``pend_hot``     -17.1     14
+``u_spine.route_id`` into ``u_channel_1/rd_valid`` -16.9     13
+================================================== ========= =========
+
+Against T16's first extraction (-172.0 ps at SS, -92.5 ps after the SLVT
+swaps, TNS -115,831.5 ps) every class of top flow 14 has left the worst
+paths, and the read data bus into the far west partition is the worst.
+The slew misses are repeaters of the long buses and one stub (up to 384.6
+ps against 320 ps). After the 260 swaps setup stood at -0.3 ps, so the
+stage went on to size, repair hold and slew, and route 917 nets again.
+That routing was running when the session's work stopped, so T18 has no
+final stage, second extraction or sign-off yet, and the skew and
+insertion across the hierarchy on extraction are not yet read.
