@@ -289,6 +289,10 @@ paths, and the read data bus into the far west partition is the worst.
 The slew misses are repeaters of the long buses and one stub (up to 384.6
 ps against 320 ps). After the 260 swaps setup stood at -0.3 ps, so the
 stage went on to size, repair hold and slew, and route 917 nets again.
-That routing was running when the session's work stopped, so T18 has no
-final stage, second extraction or sign-off yet, and the skew and
-insertion across the hierarchy on extraction are not yet read.
+Its first routing attempt stopped on DRT-1231
+(``u_complete.slot_status[4]_reg/SE`` without an access point), and the
+stage's retry cleared those nets and started a second attempt, which was
+halfway through its first pass (4,130 violations) when the work stopped.
+T18 therefore has no final stage, second extraction or sign-off yet, and
+the skew and insertion across the hierarchy on extraction are not yet
+read.
