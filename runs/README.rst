@@ -320,6 +320,13 @@ eco_rehearsal_3    The same on T14's copy to global routing only: the route
                    u_channel_3 (overflow 0, 4 detoured nets); 97 failing
                    read ports at 550 ps against 568 on the kit's wire
                    figures, 542 against 508 on the fitted ones.
+eco_rehearsal_4    The ECO scripts on run T18's routed top to global
+                   routing: 2,672 cells added or moved (5.53%), 104 read
+                   ports short of 550 ps on the route stage's estimate
+                   (worst axi_araddr, -71.7 ps), 0 overflow; T18's first
+                   extraction keeps the 250 ps reserve on all read port
+                   groups but axi_arready (235.6 ps) and axi_rid (247.1
+                   ps).
 channel_size       The channel counts 34,251 cells at synthesis with 32
                    expander lanes, 43% over the plan's 24,000. 16 lanes save
                    4% of the cells for half the line rate, so 32 stay.
