@@ -23,13 +23,17 @@ file mkdir $reports
 set block [ord::get_db_block]
 set attempt $::env(FLOW_ECO_ATTEMPT)
 
+# Twelve passes. On run T18 the repair's routing kept 11 markers from pass
+# 10 to pass 17, five of them on net15475's wide wire, which
+# sign-off's routing check passes on the routed database, and its last two
+# passes ended at 33 and 12 (top flow 16).
 set log $reports/eco_route_attempt_$attempt.log
 utl::teeFileBegin $log
 set failed [catch {
   detailed_route \
     -output_drc           $reports/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter      20 \
+    -drc_report_iter_step 4 \
+    -droute_end_iter      12 \
     -verbose 1
 } message]
 utl::teeFileEnd
