@@ -12,8 +12,8 @@ base's ``6_final.odb``, and ``5_1_grt.odb``) and of the routed channel and
 its views that T18 was built on, with ``ECO_CHANNEL_BASE``,
 ``ECO_TOP_BASE``, ``ECO_CHANNEL_OUT`` and ``ECO_TOP_OUT`` pointed at a
 folder of their own. The scripts are those of commit ``bbdb7e7``, the
-same as rehearsal 3's last route. Detailed routing was not started, so
-every top figure stops at global routing.
+same as rehearsal 3's last route. Its detailed routing did not end
+(section 6), so every top figure stops at global routing.
 
 T18's routed database is the one before its ECO stage's repair (first
 extraction -41.2 ps at SS, -14.3 ps of hold at FF), not a signed-off
@@ -142,10 +142,27 @@ tightest cut of the centre third at x = 520 um, with 207 ECO nets across
 none. The east third holds 612,686 free sites of 702,660 after the
 repeaters (12.8% taken).
 
-6 Not run
+6 Detailed routing
+==================
+
+The route stage of commit ``bbdb7e7`` stopped at the start of its first
+pass, 9 minutes in::
+
+    [ERROR DRT-1231] Pin u_complete.slot_status\[4\]_reg/SE does not have access point
+
+on a flop that the ECO had not touched, the same pin on which T18's own
+ECO stage stops (top flow 16). Commit ``d452f14`` runs the base's ECO
+routing attempt from the ECO's route stage, which clears the named cell's
+nets and starts again in a new session. Its first attempt stopped on the
+same pin and cleared four nets, and its second read 31,114 violations at
+80% of its first pass after 74 minutes at four threads, beside T18's
+routing at 11 threads. It was stopped there, because it could not end
+within the session.
+
+7 Not run
 =========
 
-Detailed routing, extraction, the final stage and the ECO sign-off were
-not run on this rehearsal. The partition's ECO count (``eco_count.txt``)
+Extraction, the final stage and the ECO sign-off were not run on this
+rehearsal. The partition's ECO count (``eco_count.txt``)
 was not written, since ``eco-grt`` does not build it; the partition's
 check makes no edit.
