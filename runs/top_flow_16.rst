@@ -113,3 +113,117 @@ other ports and paths            --                           80
 The read data inputs keep the largest share, because the port budgets
 count from the mean clock arrival while the R port register is clocked
 later (README, section 3.3).
+
+4 Sign-off on T18's routed database
+===================================
+
+To see every class that sign-off judges before the ECO stage's repair
+ends, T18's routed database was run through the final stage and the
+whole sign-off in a folder of its own at ``bb14ec4`` (probe S1, four
+threads, outside make): ``flow/top_final.tcl`` on a copy of
+``5_2_route.odb`` (453 s), ``flow/top_gds.py`` (21 s), then ``signoff run
+signoff/tdma.toml -j 4``. The final stage read -41.2 ps at SS (TNS
+-545.9 ps) and -6.0 ps of hold at FF, the first extraction's figures
+before any repair. The checks that had ended when this was written are
+listed below.
+
+============= ========= ==============================================
+Check         Verdict   Figures and items
+============= ========= ==============================================
+lock, size,   pass      --
+structure,
+design
+placement     pass      4 of 4
+bench         pass      15 of 15
+equiv, rtl    pass      6 of 6 each
+coverage      pass      3 of 3
+gatesim       pass      24 of 24
+power         pass      3 of 3
+lvs           pass      7 of 7 (metal traced to the cells' pins)
+grid          pass      7 of 7
+crossings     pass      2 of 2
+parasitics    pass      3 of 3
+corners       pass      11 of 11
+macros        pass      7 of 7
+ir            pass      2 of 2
+exceptions,   pass      3, 13, 19 and 20 items
+clocks,
+constrained,
+sdc
+routing       pass      6 of 6 (with the filler)
+mutants       pass      2 of 2
+electrical    open      21 slew misses at SS, worst ``place17320/A``
+                        384.6 ps (8 at TT, 7 at FF)
+slack         open      setup -41.2 ps at SS (``u_spine.rd_data[480]``
+                        into ``u_channel_0``, 36 endpoints), hold -6.9
+                        ps at FF (14 endpoints, ``tail_channel`` into
+                        ``tail_live`` scan input) and -2.4 ps at TT
+                        (``axi_rid[0]`` into ``hit_id[0]``)
+============= ========= ==============================================
+
+The open classes are those that the ECO stage repairs (section 1). The
+own checks ran on the same copy: ``check-clock`` passed (section 5), and
+``flat-timing`` failed on the same hold misses at FF (-6.9 ps, 14
+endpoints) and passed setup at SS, where the flat netlist reads the
+partition's own paths.
+
+5 Clock on extraction
+=====================
+
+``scripts/check_clock.py`` on probe S1's extraction reads T18's clock
+across both levels for the first time on extracted wires:
+
+============================= ============= =============
+Figure                        SS            FF
+============================= ============= =============
+top flops                     484.0 to      312.1 to
+                              536.5 ps      358.1 ps
+partition clock pins          290.4 to      206.8 to
+                              341.5 ps      238.5 ps
+partition pin to flop         200.3 to      127.0 to
+                              241.1 ps      155.0 ps
+skew (at most 100 ps)         98.6 ps       81.4 ps
+insertion (at most 595 ps)    582.6 ps      393.5 ps
+============================= ============= =============
+
+Both pass the specification's limits, and both miss the 85 and 575 ps
+that leave the ECO revision its room. The clock pins of ``u_channel_2``,
+``u_channel_4``, ``u_channel_5`` and ``u_channel_6`` arrive at 325.6 to
+341.5 ps and the other four at 290.4 to 297.8 ps: these are the four
+partitions that the balance at global routing delayed by one buffer each,
+on wire figures that read group 3 late (590.6 to 614.0 ps, where the
+extraction puts the top's latest flop at 536.5 ps). Without those four
+buffers the latest partition flop would sit near 297.8 + 241.1 = 538.9
+ps, so skew would be about 55 ps and insertion about 539 ps.
+
+The same extraction gives the worst slack at each partition's pins
+(SS setup, FF hold, ps), which bounds what taking the buffers out would
+cost:
+
+============= ========= ========== ========== ==========
+Partition     Setup in  Setup out  Hold in    Hold out
+============= ========= ========== ========== ==========
+u_channel_0   -41.2     +278.6     +49.4      +60.9
+u_channel_1   -16.9     +322.2     +61.0      +43.3
+u_channel_2   +25.9     +325.0     +52.2      +51.8
+u_channel_3   +105.1    +261.1     +54.6      +43.3
+u_channel_4   +92.0     +61.6      +41.3      +65.3
+u_channel_5   +84.3     +13.3      +31.4      +67.7
+u_channel_6   +37.1     +29.0      +50.4      +50.0
+u_channel_7   -9.8      +4.2       +76.2      +53.8
+============= ========= ========== ========== ==========
+
+Taking the buffers of ``u_channel_2``, ``_4``, ``_5`` and ``_6`` out
+(35 to 51 ps each) would leave their setup in at about -9, +48, +33 and
+-3 ps, raise their setup out, and leave their hold out at +10 to +21 ps.
+This was not run.
+
+Trial TW13 (branch ``trial-balance-kit``, T18's tree stage, 11 threads)
+made the balance at global routing on the kit's layer figures and the
+repair on the fitted ones. The balance then put group 3 at 513.2 to
+533.4 ps and delayed ``u_channel_4`` to ``u_channel_7`` by one buffer
+each (skew 86.8 ps, insertion 555.3 ps on the kit's figures; 94.7 and
+623.0 ps on the fitted ones), and the stage read -2.8 ps at SS with no
+overflow. The kit's figures read the partitions' pins about 25 ps earlier
+than the extraction does, relative to the top's groups, so the balance
+still delays four partitions, and the trial was not taken.
