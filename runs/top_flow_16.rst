@@ -164,8 +164,14 @@ slack         open      setup -41.2 ps at SS (``u_spine.rd_data[480]``
 The open classes are those that the ECO stage repairs (section 1). The
 own checks ran on the same copy: ``check-clock`` passed (section 5), and
 ``flat-timing`` failed on the same hold misses at FF (-6.9 ps, 14
-endpoints) and passed setup at SS, where the flat netlist reads the
-partition's own paths.
+endpoints) and on setup at SS, -60.6 ps on 172 endpoints (TNS -2,833.9
+ps), 19.4 ps below the abstract's reading of the same class. Its worst
+path runs from ``u_spine.rd_data[480]``, clocked at 561.4 ps, through
+six repeaters and the stub into ``u_channel_0``, where five of the
+partition's hold buffers and an OA21 lead to
+``u_input_buffer.data_q[1][480]``, clocked at 499.6 ps. The ECO stage's
+repair works on the abstract's figures with a 10 ps margin, so its result
+must also be read flat.
 
 5 Clock on extraction
 =====================
