@@ -22,12 +22,15 @@ read_constraints $::env(FLOW_SDC)
 # kit's resistance and M5 the kit's raised as M4's, since their fitted
 # figures take in the vias of short segments. The clock's trunk and groups, with
 # their own rules, are read with the same figures, which overstates them.
-set_layer_rc -layer M2 -resistance 0.0325 -capacitance 0.154
-set_layer_rc -layer M3 -resistance 0.0363 -capacitance 0.179
-set_layer_rc -layer M4 -resistance 0.0247 -capacitance 0.2225
-set_layer_rc -layer M5 -resistance 0.0232 -capacitance 0.224
-set_layer_rc -layer M6 -resistance 0.0142 -capacitance 0.265
-set_layer_rc -layer M7 -resistance 0.0133 -capacitance 0.134
+proc fitted_layer_rc {} {
+  set_layer_rc -layer M2 -resistance 0.0325 -capacitance 0.154
+  set_layer_rc -layer M3 -resistance 0.0363 -capacitance 0.179
+  set_layer_rc -layer M4 -resistance 0.0247 -capacitance 0.2225
+  set_layer_rc -layer M5 -resistance 0.0232 -capacitance 0.224
+  set_layer_rc -layer M6 -resistance 0.0142 -capacitance 0.265
+  set_layer_rc -layer M7 -resistance 0.0133 -capacitance 0.134
+}
+fitted_layer_rc
 set_propagated_clock [all_clocks]
 
 unset_dont_use $slvt_cells
@@ -320,6 +323,14 @@ estimate_parasitics -global_routing
 # Clock balance on routed clock wires
 # ---------------------------------------------------------------------------
 
+# The balance reads the clock on the kit's figures. On the fitted ones,
+# run T18 put group 3 at 590.6 to 614.0 ps before the balance, which then
+# delayed four partitions by about 42 ps, while T18's extraction clocks the
+# top's flops at 484.0 to 536.5 ps and the partitions' flops at up to 582.6
+# ps (skew 98.6 ps at SS). The trunk and groups keep wider wires and
+# spacing than the long signal nets that the figures were fitted on.
+source $platform/setRC.tcl
+estimate_parasitics -global_routing
 partition_latency
 collect_keys
 set incremental_route {
@@ -328,6 +339,9 @@ set incremental_route {
   estimate_parasitics -global_routing
 }
 balance_clock {global_route -start_incremental} $incremental_route 4 $reports/grt_balance.rpt
+fitted_layer_rc
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------
 # Repair on global routing parasitics
