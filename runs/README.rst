@@ -232,6 +232,13 @@ T18   top_flow_15        after SLVT      -0.3      --           -14.3    --     
 TW12  top_flow_15        global route    0.0       0            -7.9     0          --      --         ``c14bc5d``
                          (trial, tracker                                                               (T18's
                          on two roots)                                                                 placement)
+S1    top_flow_16        final stage on  -41.2     -545.9       -6.0     --         0       48,271     ``bb14ec4``
+                         T18's routed
+                         database (probe)
+TW13  top_flow_16        global route    -2.8      -4.0         -6.0     0          --      48,127     ``2d99081``
+                         (trial, balance                                                               (T18's tree)
+                         on the kit's
+                         figures)
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -272,7 +279,10 @@ TW10) were not kept in the repository, so their commits are named there
 but cannot be checked out. T18 is the top lane of the next ``make signoff``, after the
 routing band of top flow 15, section 3; its extraction rows are read with
 ``lite_clk``'s latency, as the ECO stage times them, and give no TNS,
-since the round report's TNS (-1,186.6 ps) is read without it.
+since the round report's TNS (-1,186.6 ps) is read without it. S1 is
+T18's routed database taken through the final stage and a whole sign-off
+run outside make, before any ECO repair; its DRC column is the sign-off
+routing check's rules item.
 
 3 Other records
 ===============

@@ -224,7 +224,8 @@ Taking the buffers of ``u_channel_2``, ``_4``, ``_5`` and ``_6`` out
 -3 ps, raise their setup out, and leave their hold out at +10 to +21 ps.
 This was not run.
 
-Trial TW13 (branch ``trial-balance-kit``, T18's tree stage, 11 threads)
+Trial TW13 (commit ``2d99081``, kept in the history by a merge that takes
+none of it; T18's tree stage, 11 threads, ``make build/tdma/5_1_grt.odb``)
 made the balance at global routing on the kit's layer figures and the
 repair on the fitted ones. The balance then put group 3 at 513.2 to
 533.4 ps and delayed ``u_channel_4`` to ``u_channel_7`` by one buffer
