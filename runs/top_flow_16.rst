@@ -234,3 +234,21 @@ each (skew 86.8 ps, insertion 555.3 ps on the kit's figures; 94.7 and
 overflow. The kit's figures read the partitions' pins about 25 ps earlier
 than the extraction does, relative to the top's groups, so the balance
 still delays four partitions, and the trial was not taken.
+
+6 Not ended
+===========
+
+Probe S1's ``drc`` check had run 223 windows of the deck in 41 minutes at
+four threads when the work stopped, so its verdict, and those of
+``levels``, ``goals``, ``faults`` and ``record``, are not known. The
+markers of those windows hold classes that the channel's passing run
+(CS14) does not hold, among them ``M6.W.5`` (minimum horizontal width of
+M6, 44 nm) at five places such as x = 466.192 to 466.234 um, y = 18.8 um,
+and ``M4.W.5``, ``M2.A.1``, ``V6.M7.AUX.2`` and ``V7.M8.AUX.2``. Whether
+the command counts them as beyond a stock block's classes is its own
+decision, which this probe did not reach.
+
+T18's lane itself was stopped in the first pass of its ECO routing's
+second attempt (pass 0 read 6,853 violations, as before), so that its
+threads could run trial TW13; it could not have ended the stage, the
+final stage and sign-off within the session.
