@@ -219,10 +219,27 @@ u_channel_6   +37.1     +29.0      +50.4      +50.0
 u_channel_7   -9.8      +4.2       +76.2      +53.8
 ============= ========= ========== ========== ==========
 
-Taking the buffers of ``u_channel_2``, ``_4``, ``_5`` and ``_6`` out
-(35 to 51 ps each) would leave their setup in at about -9, +48, +33 and
--3 ps, raise their setup out, and leave their hold out at +10 to +21 ps.
-This was not run.
+Probe P1 took the four delay buffers of ``u_channel_2``, ``_4``, ``_5``
+and ``_6`` out of that database in a session of its own, connected each
+partition's clock pin to the trunk net that had driven its buffer, and
+timed it on the same SPEF, in which those four trunk nets still end at
+the buffers' places. The worst slack at the partitions' pins then reads
+as below (ps), with ``u_channel_0`` to ``_3`` and ``_7`` within 0.9 ps
+of the table above.
+
+============= ========= ========== ========== ==========
+Partition     Setup in  Setup out  Hold in    Hold out
+============= ========= ========== ========== ==========
+u_channel_2   -13.0     +357.1     +79.8      +26.9
+u_channel_4   +52.8     +105.2     +67.9      +40.5
+u_channel_5   +42.7     +59.6      +57.1      +45.1
+u_channel_6   -1.7      +72.1      +77.3      +25.8
+============= ========= ========== ========== ==========
+
+So the buffers cost the top's skew about 40 ps, and taking them out
+costs at most 13 ps of setup into ``u_channel_2``, less than the ECO
+stage's repair closes on ``u_channel_0``. The probe changed no routing,
+so its figures hold only up to the wires of the four trunk nets.
 
 Trial TW13 (commit ``2d99081``, kept in the history by a merge that takes
 none of it; T18's tree stage, 11 threads, ``make build/tdma/5_1_grt.odb``)
