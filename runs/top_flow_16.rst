@@ -224,8 +224,11 @@ and ``_6`` out of that database in a session of its own, connected each
 partition's clock pin to the trunk net that had driven its buffer, and
 timed it on the same SPEF, in which those four trunk nets still end at
 the buffers' places. The worst slack at the partitions' pins then reads
-as below (ps), with ``u_channel_0`` to ``_3`` and ``_7`` within 0.9 ps
-of the table above.
+as below (ps). The other four partitions' figures move by at most 9.0
+ps (``u_channel_3``'s hold out, from +43.3 to +52.3 ps, on paths into
+the partitions whose clocks moved), and ``u_channel_0``'s setup in reads
+-42.1 ps (``scripts/probes/partition_delay.tcl`` with
+``PROBE_UNDELAY="2 4 5 6"``).
 
 ============= ========= ========== ========== ==========
 Partition     Setup in  Setup out  Hold in    Hold out
