@@ -244,6 +244,49 @@ if {!$clean} {
   puts "eco: $vt_swapped cells swapped in threshold voltage, no wire changed"
   set clean [eco_state "after threshold voltage swaps"]
 }
+# Partition delay buffers taken out on extraction (FLOW_ECO_UNDELAY=1, a
+# trial setting that no make target sets yet). The
+# balance at global routing delayed four partitions of run T18 by one
+# buffer each on wire figures that read group 3 about 80 ps late, and the
+# extraction then clocked their latest flops at up to 582.6 ps against
+# 536.5 ps for the top's latest (skew 98.6 ps). Timed without those
+# buffers on the same extraction, setup into the partitions lost at most
+# 13 ps and hold kept +25.8 ps (probe P1, top flow 16). A buffer goes while
+# its partition's latest flop stays later than the top's latest; the
+# trunk net that drove it is then routed again with the repair.
+set undelay [expr {[info exists ::env(FLOW_ECO_UNDELAY)] && $::env(FLOW_ECO_UNDELAY)}]
+proc late_partitions {} {
+  global partition_keys
+  partition_latency
+  collect_keys
+  set ranges [clock_ranges]
+  set top_latest 0.0
+  dict for {key range} $ranges {
+    if {[string match group_* $key]} { set top_latest [expr {max($top_latest, [lindex $range 1])}] }
+  }
+  set late {}
+  foreach key $partition_keys {
+    if {[delay_buffers $key] > 0 && [lindex [dict get $ranges $key] 1] > $top_latest} { lappend late $key }
+  }
+  return [list $top_latest $late]
+}
+proc undelay_partitions {} {
+  lassign [late_partitions] top_latest late
+  foreach key $late {
+    set before [lindex [dict get [clock_ranges] $key] 1]
+    remove_delay_buffer $key
+    puts [format "eco: %s delay buffer out, latest flop %.1f to %.1f ps (top's latest %.1f ps)" \
+      $key $before [lindex [dict get [clock_ranges] $key] 1] $top_latest]
+  }
+  return [llength $late]
+}
+if {$undelay} {
+  use_lite ss
+  set late [lindex [late_partitions] 1]
+  puts "eco: [llength $late] partitions clocked after the top's latest flop: $late"
+  if {[llength $late]} { set clean 0 }
+}
+
 if {$clean} {
   if {$base_violations == 0} {
     puts "eco: no cell moved and no net routed again"
@@ -285,6 +328,7 @@ foreach net [$block getNets] {
 # next stages' causes and recorded. Electrical and hold repair always run.
 set sizing_limit -50.0
 global_route -start_incremental
+if {$undelay} { undelay_partitions }
 repair_design
 if {$::eco_setup >= $sizing_limit} {
   read_port_budgets $read_port_reserve

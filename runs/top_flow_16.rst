@@ -244,6 +244,15 @@ costs at most 13 ps of setup into ``u_channel_2``, less than the ECO
 stage's repair closes on ``u_channel_0``. The probe changed no routing,
 so its figures hold only up to the wires of the four trunk nets.
 
+The ECO stage can take such buffers out before its repair, so that the
+trunk nets that drove them are routed again with the repaired nets
+(``FLOW_ECO_UNDELAY=1``, off unless set). A buffer goes while its
+partition's latest flop, with the timer's derates, is later than the
+top's latest. Its procedures were run on probe S1's database and
+extraction, where they chose the same four partitions (the top's latest
+flop at 576.8 ps, the partitions' from 596.4 to 613.1 ps before and 553.2
+to 566.9 ps after), but the stage has not run with the setting.
+
 Trial TW13 (commit ``2d99081``, kept in the history by a merge that takes
 none of it; T18's tree stage, 11 threads, ``make build/tdma/5_1_grt.odb``)
 made the balance at global routing on the kit's layer figures and the
