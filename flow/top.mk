@@ -241,13 +241,17 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/route.hash
 	$(call top_stage,$(TOP_LOG),5_2_route,$(TOP_ENV),$(TOP_OUT)/5_1_grt.odb,$(OPENROAD_TCL) flow/top_detail_route.tcl)
 	@grep "^route:" $(TOP_LOG)/5_2_route.log
 
-# Repair on extracted parasitics, and routing of what it changed
-$(TOP_OUT)/eco.hash: private HASH_SETTINGS = $(TOP_HOLD_MARGIN)
+# Repair on extracted parasitics, and routing of what it changed. The
+# partitions' delay buffers that the extraction shows late go first
+# (top flow 16).
+TOP_ECO_UNDELAY := 1
+
+$(TOP_OUT)/eco.hash: private HASH_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_ECO_UNDELAY)
 $(TOP_OUT)/eco.hash: $(TOP_OUT)/5_2_route.odb flow/top_eco_route.tcl flow/top_eco_droute.tcl flow/extract.tcl flow/report.tcl flow/common.tcl \
   flow/top_clock.tcl flow/lite_latency.tcl flow/top_budgets.tcl $(TOP_SDC_FILES)
 
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/eco.hash
-	$(call top_stage,$(TOP_LOG),5_3_eco,$(TOP_ENV),$(TOP_OUT)/5_2_route.odb,$(OPENROAD_TCL) flow/top_eco_route.tcl)
+	$(call top_stage,$(TOP_LOG),5_3_eco,$(TOP_ENV) FLOW_ECO_UNDELAY=$(TOP_ECO_UNDELAY),$(TOP_OUT)/5_2_route.odb,$(OPENROAD_TCL) flow/top_eco_route.tcl)
 	@grep "^eco:" $(TOP_LOG)/5_3_eco.log
 
 # ---------------------------------------------------------------------------

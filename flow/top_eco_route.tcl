@@ -244,8 +244,7 @@ if {!$clean} {
   puts "eco: $vt_swapped cells swapped in threshold voltage, no wire changed"
   set clean [eco_state "after threshold voltage swaps"]
 }
-# Partition delay buffers taken out on extraction (FLOW_ECO_UNDELAY=1, a
-# trial setting that no make target sets yet). The
+# Partition delay buffers taken out on extraction (FLOW_ECO_UNDELAY). The
 # balance at global routing delayed four partitions of run T18 by one
 # buffer each on wire figures that read group 3 about 80 ps late, and the
 # extraction then clocked their latest flops at up to 582.6 ps against

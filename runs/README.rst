@@ -235,6 +235,11 @@ TW12  top_flow_15        global route    0.0       0            -7.9     0      
 S1    top_flow_16        final stage on  -41.2     -545.9       -6.0     --         0       48,271     ``bb14ec4``
                          T18's routed
                          database (probe)
+TW14  top_flow_16        ECO stage with  --        --           --       --         --      --         ``8ab8567``
+                         the partitions'                                                               (T18's
+                         delay buffers                                                                 routed
+                         out, routing                                                                  database)
+                         not ended
 TW13  top_flow_16        global route    -2.8      -4.0         -6.0     0          --      48,127     ``2d99081``
                          (trial, balance                                                               (T18's tree)
                          on the kit's

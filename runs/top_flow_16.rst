@@ -251,7 +251,21 @@ partition's latest flop, with the timer's derates, is later than the
 top's latest. Its procedures were run on probe S1's database and
 extraction, where they chose the same four partitions (the top's latest
 flop at 576.8 ps, the partitions' from 596.4 to 613.1 ps before and 553.2
-to 566.9 ps after), but the stage has not run with the setting.
+to 566.9 ps after).
+
+Trial TW14 ran the ECO stage with the setting on a copy of T18's build
+folder (commit ``8ab8567``, 11 threads, ``make build/tdma/5_3_eco.odb``).
+The stage took the same four buffers out after its threshold voltage
+swaps. Its setup repair started from -13.0 ps on ``u_channel_2/rd_valid``
+(150 endpoints under the 10 ps margin) and ended at the same -4.2 ps on
+``axi_arvalid`` as T18's, with 255 cells resized against 185, and its
+hold repair inserted 398 buffers against 347. It routes 1,048 nets again
+(T18: 917) and 515 cells are new, resized or moved (T18: 455). Its first
+routing attempt stopped on DRT-1231 at the same pin, and the second read
+2,376 violations at 30% of its first pass (T18: 1,840) when the work
+stopped, so no extraction of it exists. ``make`` now sets the setting
+(``TOP_ECO_UNDELAY``), because without it T18's skew of 98.6 ps keeps
+1.4 ps to the specification's limit.
 
 Trial TW13 (commit ``2d99081``, kept in the history by a merge that takes
 none of it; T18's tree stage, 11 threads, ``make build/tdma/5_1_grt.odb``)
