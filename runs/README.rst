@@ -188,7 +188,8 @@ T16   top_flow_14        first           -172.0    -115,831.5   -18.4    --     
                          stage); stage                                                                 resumed on
                          stopped                                                                       ``f454bc9``)
 TW6   top_flow_14        clock tree      -81.7     -205.5       +7.6     --         --      41,078     ``1401a52``
-                         (trial, stopped)
+                         (trial,
+                         stopped)
 TW7   top_flow_14        placement       -42.5     -42.5        -11.1    --         --      36,619     ``9984d67``
 TW7   top_flow_14        clock tree      -33.0     -122.3       +7.9     --         --      41,447     ``9984d67``
 TW7   top_flow_14        global route    -94.3     -9,387.9     -40.1    0          --      47,611     ``9984d67``
@@ -234,7 +235,8 @@ TW12  top_flow_15        global route    0.0       0            -7.9     0      
                          on two roots)                                                                 placement)
 S1    top_flow_16        final stage on  -41.2     -545.9       -6.0     --         0       48,271     ``bb14ec4``
                          T18's routed
-                         database (probe)
+                         database
+                         (probe)
 TW14  top_flow_16        ECO stage with  --        --           --       --         --      --         ``8ab8567``
                          the partitions'                                                               (T18's
                          delay buffers                                                                 routed
