@@ -138,10 +138,10 @@ move on their own leaves.
 
 The AXI4-Lite master runs on a 500 MHz clock divided synchronously from
 the same source as ``clk``. The tile drives ``lite_clken`` high in each
-``clk`` cycle that ends on a rising edge of that clock, and it must toggle
-in every cycle while the block runs. The block makes ``lite_clk`` from
-``clk`` with a clock gate next to the ``lite_clken`` pin, and the
-``axil_*`` ports are timed on it.
+``clk`` cycle that ends on a rising edge of that clock. ``lite_clken`` may
+stop, which stalls only the AXI4-Lite port. It must toggle during every
+reset. The block makes ``lite_clk`` from ``clk`` with a clock gate next to
+the ``lite_clken`` pin, and the ``axil_*`` ports are timed on it.
 
 Both resets are synchronous and active low. ``rst_n`` must be synchronous
 to ``clk`` and ``lite_rst_n`` to the 500 MHz clock. The least length of
@@ -273,7 +273,9 @@ Routing                     no signal over the block
 Revision                    every view from the same revision
 Port timing                 external delays within the budgets of section 5
 ``lite_clken``              high in each cycle before a rising edge of the
-                            500 MHz clock, toggling in every cycle
+                            500 MHz clock. It may stop, which stalls only
+                            the AXI4-Lite port, and must toggle during
+                            every reset
 Resets                      least lengths of Laberge-TDMA interface,
                             section 7.1
 Power-on reset              both resets low together, network stop reset

@@ -20,7 +20,8 @@ synchronous to ``lite_clk``. ``lite_clk`` is made inside the block by a
 clock gate on ``clk`` that is enabled by ``lite_clken``. The master of the
 AXI4-Lite port runs on a 500 MHz clock divided synchronously from the same
 source, and raises ``lite_clken`` in each ``clk`` cycle that ends on a rising
-edge of that clock.
+edge of that clock. ``lite_clken`` may stop, which stalls only the AXI4-Lite
+port. It must toggle during every reset.
 
 The clock and control ports are listed in the table below.
 
@@ -30,7 +31,7 @@ Port            Dir   Width Description
 ``clk``         in    1     Core clock, 1.0 GHz
 ``rst_n``       in    1     Core reset, synchronous to ``clk``, active low
 ``lite_rst_n``  in    1     AXI4-Lite reset, sampled on ``lite_clk``, active low
-``lite_clken``  in    1     ``lite_clk`` enable; toggles every cycle in operation
+``lite_clken``  in    1     ``lite_clk`` enable
 ``scan_en``     in    1     Scan shift enable; held low in functional mode
 ``scan_in``     in    8     Scan chain inputs
 ``scan_out``    out   8     Scan chain outputs
@@ -47,7 +48,7 @@ of each port in cycles and what becomes of a transfer on the reset edge.
 
 Descriptors arrive on a 128-bit valid/ready port. A descriptor is accepted
 on a rising edge of ``clk`` with ``desc_valid`` and ``desc_ready`` both
-high.
+high. ``desc_valid`` may fall before the descriptor is taken.
 
 =============== ===== ===== =====================================================
 Port            Dir   Width Description
@@ -78,15 +79,18 @@ Bits      Field      Description
 The channel walks the tile with dimension 0 innermost. Block group
 ``(i0, i1, i2, i3)`` has its metadata entry at byte address
 ``8 * (meta_addr + i0 + i1 * stride1 + i2 * stride2 + i3 * stride3)``,
-modulo 2^40, and the stride of dimension 0 is one entry. The n-th block
-group of the walk (counting from 0) expands into eight scratchpad lines at
-addresses ``sp_addr + 8 * n + k`` for block ``k`` of the group, modulo
-2^14.
+modulo 2^40, and the stride of dimension 0 is one entry. A channel reads the
+metadata beat of each group unless the group before it in the walk has its
+entry in the same beat. The n-th block group of the walk (counting from 0)
+expands into eight scratchpad lines at addresses ``sp_addr + 8 * n + k`` for
+block ``k`` of the group, modulo 2^14.
 
 Descriptors are dispatched from a four-entry queue in the order of arrival,
-each to the channel that it names. Each channel holds one descriptor that it
-runs and one that waits. What happens to a descriptor for a busy or disabled
-channel, and to the descriptors behind it, is given in section 9.
+each to the channel that it names. Each channel holds one descriptor that
+waits and up to four that it has started and whose completions have not left
+it. It starts the waiting descriptor once it has requested the last metadata
+beat of the descriptor before it. What happens to a descriptor for a busy
+or disabled channel, and to the descriptors behind it, is given in section 9.
 
 3 Completion port
 =================
@@ -106,9 +110,11 @@ Port             Dir   Width Description
 ``cpl_status``   out   2     Bit 0: a block group failed; bit 1: a read error
 ================ ===== ===== ===================================================
 
-Completions of one channel leave in the order of its descriptors.
-Completions of different channels that are ready in the same cycle leave in
-round-robin order, starting after the channel that was granted last. The
+Once ``cpl_valid`` is high, it and the other ``cpl_*`` outputs hold until
+``cpl_ready`` takes them. Completions of one channel leave in the order of
+its descriptors. Completions of different channels that are ready in the
+same cycle leave in round-robin order, starting after the channel that was
+granted last. After a reset the round robin starts at channel 0. The
 order between channels is otherwise free, and the testbench must accept any
 order that keeps each channel's own order.
 
@@ -190,8 +196,8 @@ Port              Dir   Width Description
 ``spwk_data``     out   256   Expanded line; byte j is bits 8j+7:8j
 ================= ===== ===== ==================================================
 
-Lines of one descriptor are written in walk order. A line of a failed block
-group is not written (section 6).
+Lines of one channel are written in walk order, descriptor after descriptor.
+A line of a failed block group is not written (section 6).
 
 6 Compressed format
 ===================
@@ -211,7 +217,8 @@ Bits      Field       Description
 ========= =========== ====================================================
 
 The blocks of a group lie back to back from ``data_addr``. A block starts
-with its count byte, the block's total length in bytes.
+with its count byte, the block's total length in bytes. Data addresses are
+taken modulo 2^40, as metadata addresses are.
 
 A mask block holds the count byte, a 32-bit mask in bytes 1 to 4 (bit i set
 when line byte i is nonzero) and then the nonzero bytes in order of
@@ -255,7 +262,8 @@ that follows that edge.
 -----------------
 
 The least length of each reset is listed below. ``clk`` must run and
-``lite_clken`` must toggle during every reset.
+``lite_clken`` must toggle during every reset. Two resets that overlap are a
+power-on reset and must overlap for four ``clk`` cycles.
 
 =================== ===================================================
 Reset               Least length
@@ -350,8 +358,9 @@ block.
 =========================
 
 The register port is an AXI4-Lite slave on ``lite_clk`` with 8-bit
-addresses and 32-bit data. Writes with any strobe bit low write only the
-enabled bytes. Unmapped addresses read as zero and respond OKAY.
+addresses and 32-bit data. Address bits 1:0 are ignored. Writes with any
+strobe bit low write only the enabled bytes. Unmapped addresses read as zero
+and respond OKAY.
 
 ================ ===== ===== ===================================================
 Port             Dir   Width Description
@@ -375,7 +384,8 @@ Port             Dir   Width Description
 ``axil_rresp``   out   2     Always OKAY
 ================ ===== ===== ===================================================
 
-The registers are listed below.
+The registers are listed below. Bits outside the fields read as zero and
+ignore writes.
 
 ======= ============= ==== ====================================================
 Offset  Name          Type Fields (reset value)
@@ -383,19 +393,26 @@ Offset  Name          Type Fields (reset value)
 0x00    ID            RO   31:0 constant 0x54444D41
 0x04    CTRL          RW   7:0 channel enable mask (0xFF)
 0x08    AXI_ATTR      RW   3:0 arcache (0x3), 6:4 arprot (0x0)
-0x0C    READ_LIMIT    RW   7:0 most reads in flight, 1 to 128 (128); 0 reads as 0 and is taken as 1
-0x10    STATUS        RO   7:0 channel busy, 10:8 descriptor queue occupancy
+0x0C    READ_LIMIT    RW   7:0 most reads in flight, 1 to 128 (128); 0 reads as 0 and is taken as 1;
+                           129 to 255 read as written and are taken as 128
+0x10    STATUS        RO   7:0 channel busy, 10:8 descriptor queue occupancy. Bit c is set
+                           while channel c holds a waiting descriptor, or a started one
+                           whose completion has not left the channel, even when its
+                           ``CTRL`` bit is clear
 0x14    CPL_COUNT     RO   31:0 completions sent since power-on reset, wraps
 0x18    ERR_COUNT     RO   31:0 completions with nonzero status since power-on reset, wraps
 ======= ============= ==== ====================================================
 
 A channel whose ``CTRL`` enable bit is clear starts no new descriptor
 (section 9). The core uses a new value of ``CTRL``, ``AXI_ATTR`` or
-``READ_LIMIT`` from the first ``clk`` edge after the ``lite_clk`` edge that
-raises ``axil_bvalid`` for the write. A read that is already in the AR
-output register keeps the ``axi_arcache`` and ``axi_arprot`` that it was
-loaded with. Lowering ``READ_LIMIT`` below the reads in flight cancels none
-of them, and no read is issued until the count falls below the limit.
+``READ_LIMIT`` from the third ``clk`` edge after the ``lite_clk`` edge that
+raises ``axil_bvalid`` for the write. On the two edges before it, either
+value may act. A read that is already in the AR output register keeps the
+``axi_arcache`` and ``axi_arprot`` that it was loaded with. Lowering
+``READ_LIMIT`` below the reads in flight cancels none of them, and no read is
+issued until the count falls below the limit. A completion taken on a
+``clk`` edge is counted in ``CPL_COUNT`` and ``ERR_COUNT`` on the next
+``clk`` edge.
 
 9 Requests that meet
 ====================
@@ -420,8 +437,9 @@ channels                      of a half gets an equal share of the reads, and th
 Completions of several        One leaves per handshake, in round-robin order starting
 channels in one cycle         after the channel granted last (section 3). Each channel's
                               own completions leave in the order of its descriptors.
-Descriptor for a busy         The channel runs one descriptor and holds one that waits. A
-channel                       further descriptor for it stays at the head of the queue
+Descriptor for a busy         The channel holds one waiting descriptor and up to four
+channel                       started ones (section 2). A
+                              further descriptor for it stays at the head of the queue
                               and holds back every descriptor behind it, whatever its
                               channel, until the waiting place is free. ``desc_ready``
                               is low while the queue holds four.
@@ -430,7 +448,7 @@ channel                       waits at the head of the queue as for a busy chann
                               every later descriptor waits behind it until the bit is set
                               again, so ``desc_ready`` falls once the queue holds four. A
                               descriptor that already waits in the channel is not started
-                              until the bit is set, and the running one finishes.
+                              until the bit is set, and the started ones finish.
 AXI4-Lite read and write of   A write takes effect on the edge that raises ``axil_bvalid``,
 one register together         and a read returns the register as it stands before the edge
                               that raises ``axil_rvalid``. When both rise on one edge the

@@ -103,8 +103,8 @@ the only input that is not captured in a flop at its pin. It drives the enable
 of the gate directly, and its 500 ps budget is met as a clock-gating setup
 check, so the gate is placed next to the pin. Because the edges of
 ``lite_clk`` are edges of ``clk``, paths between the two clocks are timed as
-synchronous and need no synchronizer. If ``lite_clken`` stops, the AXI4-Lite
-port stalls and nothing else changes.
+synchronous and need no synchronizer. ``lite_clken`` may stop, which stalls
+only the AXI4-Lite port. It must toggle during every reset.
 
 3.2 Modes
 ---------
@@ -233,10 +233,12 @@ first. The top marks a waiting place full when it sends the fourth word and
 free on the channel's ``desc_take`` pulse. The head blocks the queue
 otherwise, as in Laberge-TDMA interface, section 9.
 
-A channel runs one descriptor and holds one that waits. The walker starts the
-waiting descriptor when its walk of the running one has ended, so consecutive
-descriptors overlap in the staging buffer, aligner and expander. A channel
-whose ``enable`` input is low starts no new descriptor.
+A channel holds one descriptor that waits and up to four that it has started
+and whose completions have not left it. The walker starts the waiting
+descriptor once it has requested the last metadata beat of the descriptor
+before it, so consecutive descriptors overlap in the staging buffer, aligner
+and expander. A channel whose ``enable`` input is low starts no new
+descriptor.
 
 4.2 Walk and metadata prefetch
 ------------------------------
