@@ -98,6 +98,7 @@ signoff-checks:
 	$(SIGNOFF_ITEM) check-clock           check   -  $(SIGNOFF_MAKE) check-clock $(SIGNOFF_CHECKS)
 	$(SIGNOFF_ITEM) flat-timing           check   -  $(SIGNOFF_MAKE) flat-timing $(SIGNOFF_CHECKS)
 	$(SIGNOFF_ITEM) check-scan-false-path check   -  $(SIGNOFF_MAKE) check-scan-false-path $(SIGNOFF_CHECKS)
+	$(SIGNOFF_ITEM) check-power-sources   check   -  $(SIGNOFF_MAKE) check-power-sources $(SIGNOFF_CHECKS)
 	@echo "signoff: summary of $(SIGNOFF_SUMMARY), logs in $(SIGNOFF_OUT)/logs"
 	@test -s $(SIGNOFF_SUMMARY) && cat $(SIGNOFF_SUMMARY)
 	@bad=$$(grep -cvE "^\S+ +(passed|open \(SIGNOFF OPEN\)) in " $(SIGNOFF_SUMMARY) || true); \

@@ -200,9 +200,13 @@ arrivals and the register.
 
 The supplies are ``VDD`` and ``VSS``. Each partition has its supply pins on
 M6, which the top's M7 straps land on. The top's M8 and M9 mesh is fed at
-87 bumps of 16 um, 29 columns by 3 rows at 40 um pitch (44 VDD and 43 VSS),
-whose positions the top's sign-off configuration lists as power sources.
-The tile's bumps must land on those positions. The ECO does not touch the
+87 bumps of 16 um, 29 columns by 3 rows at 40 um pitch (44 VDD and 43 VSS).
+The bump centres lie at x = 26.008 + 40 i um (i = 0 to 28) and
+y = 36.410 + 40 j um (j = 0 to 2) from the die's south-west corner, with
+VDD where i + j is even. The tile's bumps must be centred on these
+positions. Under each pad, sign-off takes the crossings of the rail's M8
+and M9 straps as the power sources, which the grid stage writes for the
+sign-off configurations of both revisions. The ECO does not touch the
 grid.
 
 The static drop of 3% per rail is shared between the levels, because their
@@ -283,7 +287,7 @@ Power-on reset              both resets low together, network stop reset
 Network stop                64 IDs, up to 128 reads in flight, same-ID reads
                             returned in order, beats of reads issued before
                             a core reset still returned
-Bumps                       at the listed source positions
+Bumps                       centred on the positions of section 6
 SRAM layout                 supplied by the tile's flow
 ``scan_en``                 low in functional mode
 =========================== ==================================================

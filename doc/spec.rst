@@ -948,9 +948,9 @@ skew limit of sign-off from the mean.
 
 The partition grid has M1 and M2 rails along the rows, M5 and M6 straps, and
 supply pins on M6. The top has M7 straps that land on the partitions' M6 pins
-and an M8 and M9 mesh fed at bump positions, which the sign-off configuration
-of the top lists as power sources. The static drop of 3% per rail is shared
-between the levels, because their drops add.
+and an M8 and M9 mesh fed at the bumps. The grid stage writes the crossings
+under each pad as the power sources of sign-off. The static drop of 3% per
+rail is shared between the levels, because their drops add.
 
 ============ ============ ======================================
 Level        Drop         Load
@@ -963,7 +963,7 @@ Top          2.0%         workload activity, 40 SRAMs at 3 mW
 -------------------
 
 The workload draws 511.5 mW at TT (top sign-off run 1), which is 731 mA in
-each rail at 0.7 V over the die of 1,172.016 x 147.960 um, or 2.95 W/mm2. A
+each rail at 0.7 V over the die of 1,172.016 x 152.820 um, or 2.86 W/mm2. A
 partition draws 59.4 mW (85 mA, 4.0 W/mm2) and the strip 36.3 mW. The top's
 2.0% is 14.0 mV on each rail. The bumps are listed below.
 
@@ -972,6 +972,9 @@ Item                Figure
 =================== ====================================================
 Pad                 16 um square, VDD and VSS in a checkerboard
 Array               29 columns by 3 rows at 40 um pitch, centred on the die
+Bump centres        x = 26.008 + 40 i um (i = 0 to 28), y = 36.410 + 40 j um
+                    (j = 0 to 2), from the die's south-west corner
+Rails               VDD where i + j is even, VSS where it is odd
 VDD                 44 bumps, 16.6 mA each
 VSS                 43 bumps, 17.0 mA each
 Area fed by a bump  3,200 um2 of its own rail

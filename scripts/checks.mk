@@ -88,13 +88,14 @@ export CHECK_THREADS
 
 .PHONY: checks checks-faults check-placed check-targets check-targets-channel check-targets-top \
   scan-flush scan-flush-channel scan-flush-top xprop-sim xprop-sim-channel xprop-sim-top \
-  check-slvt check-clock flat-timing check-scan-false-path
+  check-slvt check-clock flat-timing check-scan-false-path check-power-sources
 
 # Every check runs, and the target fails if any of them failed.
 checks:
 	@failed=""; \
 	  for target in check-targets-channel check-targets-top scan-flush-channel scan-flush-top \
-	      xprop-sim-channel xprop-sim-top check-slvt check-clock flat-timing check-scan-false-path; do \
+	      xprop-sim-channel xprop-sim-top check-slvt check-clock flat-timing check-scan-false-path \
+	      check-power-sources; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  done; \
 	  if [ -n "$$failed" ]; then echo "checks: FAILED:$$failed"; exit 1; fi; \
@@ -186,6 +187,17 @@ FLAT_INPUTS_route = --channel-netlist $(CHECK_CHANNEL_DIR)/6_final.v --channel-s
 flat-timing:
 	$(call check_run,flat_timing_$(CHECK_STAGE),python3 scripts/flat_timing.py $(FLAT_INPUTS_$(CHECK_STAGE)) \
 	  --out $(CHECKS_OUT)/flat_timing_$(CHECK_STAGE))
+
+# ---------------------------------------------------------------------------
+# Power sources of sign-off
+# ---------------------------------------------------------------------------
+
+# Both revisions' sign-off configurations include signoff/tdma_power.toml,
+# which must be the grid stage's table for the die as built.
+check-power-sources:
+	$(call check_run,check_power_sources,python3 scripts/check_power_sources.py \
+	  --report $(CHECK_TOP_DIR)/reports/power_sources.toml --table signoff/tdma_power.toml \
+	  --config signoff/tdma.toml signoff/tdma_eco.toml)
 
 # ---------------------------------------------------------------------------
 # Planted faults

@@ -327,5 +327,26 @@ expect_failure scan_false_path_flop "^FAIL +flop +SI ignored with SE low " \
 expect_failure scan_false_path_premise "^FAIL +premise +scan_en held at 0 " \
   python3 scripts/check_scan_false_path.py --liberty "$scan_liberty" --sdc constraints/tdma.shift.sdc
 
+# The sign-off power sources: one point of the table moved off its
+# crossing, and a configuration that does not include the table
+power_report=$(dirname "$top_db")/reports/power_sources.toml
+if [ ! -f "$power_report" ]; then
+  not_run power_source_moved "$power_report is not built"
+else
+  baseline=$out/power_sources_as_built.log
+  python3 scripts/check_power_sources.py --report "$power_report" --table signoff/tdma_power.toml \
+    --config signoff/tdma.toml > "$baseline" 2>&1
+  mkdir -p "$out/power"
+  awk '!moved && /"M9", /{sub(/, [0-9.]+\]/, ", 1.000]"); moved=1} {print}' \
+    signoff/tdma_power.toml > "$out/power/tdma_power.toml"
+  expect_failure power_source_moved "^FAIL +VDD sources differ" \
+    python3 scripts/check_power_sources.py --report "$power_report" --table "$out/power/tdma_power.toml" \
+    --config signoff/tdma.toml
+  sed -e 's|, "signoff/tdma_power.toml"||' signoff/tdma.toml > "$out/power/tdma.toml"
+  expect_failure power_table_not_included "does not include signoff/tdma_power.toml" \
+    python3 scripts/check_power_sources.py --report "$power_report" --table signoff/tdma_power.toml \
+    --config "$out/power/tdma.toml"
+fi
+
 echo "catch_faults: $caught caught, $missed missed, $unrun not run"
 [ $missed -eq 0 ] && [ $unrun -eq 0 ]
