@@ -318,6 +318,10 @@ top_grid_1         The top's grid sized for the static drop: estimated at
                    1.95% VDD and 1.72% VSS on run TM's routed database
                    with the new grid, against 6.18% and 5.75% signed off
                    on its old one. No route was run on it.
+top_grid_2         The sign-off power sources of both revisions now come
+                   from the grid stage's own table: the committed one,
+                   written for the 147.960 um die, put every point 2.43 um
+                   south of a crossing of the 152.820 um die's grid.
 top_signoff_rtl    The top's rtl check of sign-off run 1 traced to its
                    configuration, which did not yet hold partition 0's
                    scan inputs; no synthesis change was needed.
