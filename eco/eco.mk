@@ -81,15 +81,15 @@ $(addprefix $(ECO_CHANNEL_OUT)/,$(filter-out 6_final.odb,$(ECO_CHANNEL_VIEWS))):
 # Views of the ECO partition, one corner a session
 ECO_ABSTRACT_ENV = FLOW_OUT=$(ECO_ABSTRACT_DIR) FLOW_SDC=$(ECO_CHANNEL_SDC) FLOW_THREADS=$(ECO_THREADS)
 
-$(ECO_ABSTRACT_DIR)/tdma_channel_ss.lib: $(ECO_CHANNEL_OUT)/6_final.odb flow/abstract.tcl $(ECO_CHANNEL_SDC)
+$(ECO_ABSTRACT_DIR)/tdma_channel_ss.lib: $(ECO_CHANNEL_OUT)/6_final.odb flow/abstract.tcl flow/derated_checks.tcl $(ECO_CHANNEL_SDC)
 	$(call eco_stage,$(ECO_CHANNEL_OUT),abstract_ss,$(ECO_ABSTRACT_ENV) FLOW_CORNER=SS,$<,$(OPENROAD_TCL) flow/abstract.tcl)
 
 $(ECO_ABSTRACT_DIR)/tdma_channel.lef: $(ECO_ABSTRACT_DIR)/tdma_channel_ss.lib
 
-$(ECO_ABSTRACT_DIR)/tdma_channel_ff.lib: $(ECO_CHANNEL_OUT)/6_final.odb flow/abstract.tcl $(ECO_CHANNEL_SDC)
+$(ECO_ABSTRACT_DIR)/tdma_channel_ff.lib: $(ECO_CHANNEL_OUT)/6_final.odb flow/abstract.tcl flow/derated_checks.tcl $(ECO_CHANNEL_SDC)
 	$(call eco_stage,$(ECO_CHANNEL_OUT),abstract_ff,$(ECO_ABSTRACT_ENV) FLOW_CORNER=FF,$<,$(OPENROAD_TCL) flow/abstract.tcl)
 
-$(ECO_ABSTRACT_DIR)/tdma_channel_tt.lib: $(ECO_CHANNEL_OUT)/6_final.odb flow/abstract.tcl $(ECO_CHANNEL_SDC)
+$(ECO_ABSTRACT_DIR)/tdma_channel_tt.lib: $(ECO_CHANNEL_OUT)/6_final.odb flow/abstract.tcl flow/derated_checks.tcl $(ECO_CHANNEL_SDC)
 	$(call eco_stage,$(ECO_CHANNEL_OUT),abstract_tt,$(ECO_ABSTRACT_ENV) FLOW_CORNER=TT,$<,$(OPENROAD_TCL) flow/abstract.tcl)
 
 ECO_ABSTRACTS := $(addprefix $(ECO_ABSTRACT_DIR)/,tdma_channel.lef tdma_channel_ss.lib \

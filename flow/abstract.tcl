@@ -13,6 +13,8 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 set_thread_count $threads
 
+source [file dirname [info script]]/derated_checks.tcl
+
 set corner       $::env(FLOW_CORNER)
 set abstract_dir $::env(FLOW_OUT)
 set lib_dir      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -80,77 +82,9 @@ set name [[ord::get_db_block] getName]
 set view ${name}_[string tolower $corner]
 write_timing_model -library_name $view $abstract_dir/$view.lib
 
-# ---------------------------------------------------------------------------
-# Derated input constraints
-# ---------------------------------------------------------------------------
+# The model leaves the derates out of its check arcs, so they are added.
+derate_check_arcs $abstract_dir/$view.lib
 
-# write_timing_model leaves out set_timing_derate, so the setup and hold
-# arcs of the inputs miss the partition's own OCV on the data path and on
-# the tree behind the clock pin (rd_data[480] at SS: -54.1 ps written,
-# -40.4 ps derated). The top derates the model's delay arcs but not its
-# checks, so each check arc is moved by its pin's slack difference with
-# and without the derates.
-proc input_slacks {} {
-  set slacks [dict create]
-  foreach port [all_inputs] {
-    set values {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-      lappend values [get_property $port $property]
-    }
-    dict set slacks [get_full_name $port] $values
-  }
-  return $slacks
-}
-
-set derated [input_slacks]
-unset_timing_derate
-set plain [input_slacks]
-
-set slack_index {setup_rising,rise 0 setup_rising,fall 1 hold_rising,rise 2 hold_rising,fall 3}
-set library [open $abstract_dir/$view.lib]
-set lines [split [read -nonewline $library] "\n"]
-close $library
-
-set pin  ""
-set arc  ""
-set edge ""
-set moved 0
-set largest 0.0
-set patched {}
-foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set arc ""
-  }
-  regexp {timing_type\s*:\s*(\w+)\s*;} $line -> arc
-  regexp {^\s*(rise|fall)_constraint} $line -> edge
-  if {$edge ne "" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
-    if {[dict exists $slack_index $arc,$edge] && [dict exists $derated $pin]} {
-      set index [dict get $slack_index $arc,$edge]
-      set with    [lindex [dict get $derated $pin] $index]
-      set without [lindex [dict get $plain $pin] $index]
-      if {![string is double -strict $with] || ![string is double -strict $without] ||
-          abs($with) > 1e9 || abs($without) > 1e9} {
-        error "abstract: $pin has no finite $arc slack for its $edge arc"
-      }
-      set delta [expr {$without - $with}]
-      set numbers [join [lmap value [split $numbers ","] {
-        format %.5f [expr {[string trim $value] + $delta}]
-      }] ", "]
-      set line "$head$numbers$tail"
-      incr moved
-      set largest [expr {max($largest, abs($delta))}]
-    }
-    set edge ""
-  }
-  lappend patched $line
-}
-set library [open $abstract_dir/$view.lib w]
-puts $library [join $patched "\n"]
-close $library
-puts "abstract: $moved check arcs moved by the derates, at most [format %.1f $largest] ps"
-if {$moved == 0} {
-  error "abstract: no check arc of the timing model was found to derate"
-}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$name.lef
 }

@@ -105,7 +105,8 @@ $(call handoff_dir,eco,tdma)/tdma_pins.txt: $(TOP_OUT)/reports/pin_order.txt \
 define handoff_top_views
 $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_dir,$(1),tdma)/tdma_$(corner).lib: $(2)/6_final.odb $(call handoff_dir,$(1),tdma)/tdma_$(corner).spef \
-  $(4)/tdma_channel_$(corner).lib $(3) constraints/tdma.shared.sdc flow/handoff_views.tcl flow/handoff_corner.tcl
+  $(4)/tdma_channel_$(corner).lib $(3) constraints/tdma.shared.sdc flow/handoff_views.tcl flow/handoff_corner.tcl \
+  flow/derated_checks.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOG)
 	HANDOFF_CORNER=$(shell echo $(corner) | tr a-z A-Z) HANDOFF_DB=$(2)/6_final.odb \
 	  HANDOFF_SPEF=$(call handoff_dir,$(1),tdma)/tdma_$(corner).spef \

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file dirname [info script]]/handoff_corner.tcl
+source [file dirname [info script]]/derated_checks.tcl
 
 set views $::env(HANDOFF_OUT)
 file mkdir $views
@@ -30,6 +31,7 @@ set_clock_latency -source 0 [all_clocks]
 set name [[ord::get_db_block] getName]
 set view ${name}_[string tolower $corner]
 write_timing_model -library_name $view $views/$view.lib
+derate_check_arcs $views/$view.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

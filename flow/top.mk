@@ -91,7 +91,7 @@ endef
 
 ABSTRACT_ENV = FLOW_OUT=$(ABSTRACT_DIR) FLOW_SDC=$(CHANNEL_SDC)
 
-$(ABSTRACT_DIR)/abstract.hash: $(ABSTRACT_INPUT) flow/abstract.tcl $(CHANNEL_SDC) \
+$(ABSTRACT_DIR)/abstract.hash: $(ABSTRACT_INPUT) flow/abstract.tcl flow/derated_checks.tcl $(CHANNEL_SDC) \
   constraints/tdma_channel.shared.sdc
 
 $(ABSTRACT_SS): $(ABSTRACT_DIR)/abstract.hash
