@@ -254,7 +254,9 @@ Each timing model is written in a session that holds only its own corner,
 because a session with several corners gives the fast view the slow
 clock-to-output and hides hold misses in the tile. The models are written
 without a driving cell on ``clk``, which the model would otherwise count
-into every arc. The kit has one set of extraction rules, so the SPEF is the
+into every arc. The timing model generator leaves the block's OCV derates
+out, so the flow adds them to the setup and hold arcs of each input, and
+the tile derates the delay arcs as it does its own cells. The kit has one set of extraction rules, so the SPEF is the
 same at every corner, and the top's typical SPEF is a copy of its slow one.
 The SDC files source no helper and need no other file.
 
