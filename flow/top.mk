@@ -64,6 +64,12 @@ TOP_ENV := \
 .PHONY: FORCE
 FORCE:
 
+# Every stage that sources common.tcl times with the channel's views,
+# which the chain of databases does not carry, so their content is part
+# of each such stamp.
+TOP_VIEW_STAMPS := pdn global detail congestion cts grt route eco final
+$(foreach stage,$(TOP_VIEW_STAMPS),$(TOP_OUT)/$(stage).hash): $(ABSTRACT_LEF) $(ABSTRACT_SS) $(ABSTRACT_FF)
+
 $(TOP_OUT)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(HASH_SETTINGS)'; } | sha256sum > $@.new
