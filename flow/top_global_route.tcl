@@ -130,10 +130,10 @@ proc unmark_long_nets {marked} {
 # The router can still stop on GRT-0183 on a marked net with standard
 # cells alone: in run T13 a three-pin stub net stopped the first route in
 # its 35th extra pass. Such a net keeps the signal layers from then on,
-# and the route starts again, at most six times in all.
+# and the route starts again, at most four times in all.
 set plain_nets [dict create]
 proc route_long_nets {log args} {
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set long_nets [mark_long_nets]
     utl::teeFileBegin $log
     set failed [catch {global_route {*}$args} message]
@@ -152,9 +152,7 @@ proc route_long_nets {log args} {
     #   [ERROR GRT-0172] Invalid index for position (1002, 56).
     # and the third on GRT-0171 at (997, 57).
     # Every marked net whose pins' box holds that cell keeps the signal
-    # layers from then on. Run T19's third attempt stopped one cell east of
-    # its second, over no marked net, so the window then widens to the
-    # nearest marked nets.
+    # layers from then on.
     if {[regexp {GRT-017[12]\] Invalid index for position \((\d+), (\d+)\)} $text - gx gy]} {
       set block [ord::get_db_block]
       set grid [$block getGCellGrid]
@@ -163,27 +161,21 @@ proc route_long_nets {log args} {
       set x [lindex $xs $gx]
       set y [lindex $ys $gy]
       if {$x eq "" || $y eq ""} { error $message }
-      set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
       set found 0
-      foreach cells {0 10 40 160} {
-        set margin [expr {$cells * $pitch}]
-        foreach net $long_nets {
-          set box [$net getTermBBox]
-          if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
-              $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
-            dict set ::plain_nets [$net getName] 1
-            incr found
-          }
+      foreach net $long_nets {
+        set box [$net getTermBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          dict set ::plain_nets [$net getName] 1
+          incr found
         }
-        if {$found} break
       }
       if {!$found} { error $message }
-      puts "grt: route attempt $attempt stopped on GRT-0171 or GRT-0172 at grid cell ($gx, $gy), $found marked nets within $cells cells of it keep the signal layers from now on"
+      puts "grt: route attempt $attempt stopped on GRT-0171 or GRT-0172 at grid cell ($gx, $gy), $found marked nets over it keep the signal layers from now on"
       continue
     }
     error $message
   }
-  error "top_global_route: the route still stopped after 6 attempts"
+  error "top_global_route: the route still stopped after 4 attempts"
 }
 
 # ---------------------------------------------------------------------------
