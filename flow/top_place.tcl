@@ -234,7 +234,14 @@ puts [format "top_place: completion flops placed from x %.3f um" [ord::dbu_to_mi
 # which cell inflation cannot relieve, so placement is timing driven only.
 set density $::env(FLOW_PLACE_DENSITY)
 
+# Buffers of x10 and up are kept out of the placer's long-wire repair. On
+# the derated abstract (run T19) it left 19 BUFx10 repeaters of rd_data
+# into u_channel_3 within 6 x 5 um under the routing band, and the first
+# global route stopped there on GRT-0183 and GRT-0172 in every attempt.
+set large_buffers {BUFx10_* BUFx12* BUFx16* BUFx24*}
+set_dont_use $large_buffers
 global_placement -timing_driven -density $density
+unset_dont_use $large_buffers
 
 # ---------------------------------------------------------------------------
 # Port buffers
