@@ -246,6 +246,21 @@ TW13  top_flow_16        global route    -2.8      -4.0         -6.0     0      
                          (trial, balance                                                               (T18's tree)
                          on the kit's
                          figures)
+T19   top_flow_17        placement       0.0       0            -9.6     --         --      36,747     ``889f55e``
+                         (derated
+                         abstract)
+T19   top_flow_17        clock tree      -27.8     -44.1        +7.6     --         --      41,953     ``889f55e``
+T19   top_flow_17        global route,   --        --           --       --         --      --         ``889f55e``,
+                         stopped                                                                       ``b9cbadf``
+                         (GRT-0183,
+                         GRT-0172)
+TW15  top_flow_17        placement       0.0       0            -9.6     --         --      36,888     ``8f30ed9``
+                         (trial, no x10
+                         buffers in the
+                         placer's
+                         repair)
+TW15  top_flow_17        clock tree      -13.2     -26.0        +7.5     --         --      41,981     ``8f30ed9``
+TW15  top_flow_17        global route    -8.9      -10.5        -3.3     0          --      48,199     ``8f30ed9``
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
