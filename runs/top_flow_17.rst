@@ -143,6 +143,13 @@ cells after global routing      48,271         --             48,199
 SLVT share (%)                  --             --             9.3
 =============================== ============== ============== ==============
 
+TW15's placement is drawn below (``flow/top_image.tcl``): the strip's
+cells lie under the partitions' south edge and in the read tracker's
+middle, and the east third stays nearly empty for the ECO revision.
+
+.. image:: top_flow_17_place.png
+   :width: 100%
+
 The route needed no attempt beyond the first, and the stage took
 2,150 s. Its worst paths are again the partitions' inputs on the side
 bus::
