@@ -158,6 +158,11 @@ bus::
     -1.6  16  u_spine.slot_id[14]_reg/QN     u_channel_7/rd_slot[2]
      5.4   7  u_spine.rd_data[474]_reg/QN    u_channel_0/rd_data[474]
 
+The floorplan and scan targets pass on TW15's placement
+(``make check-targets-top CHECK_STAGE=place``)::
+
+    check_targets: tdma 49 passed, 0 failed, 0 open in tb/pending
+
 The balance on the fitted figures delays ``u_channel_4``, ``_5`` and
 ``_6`` by one buffer each (about 42 ps), which the ECO stage takes out
 where the extraction shows them late (``TOP_ECO_UNDELAY``).
