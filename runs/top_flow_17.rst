@@ -171,6 +171,6 @@ where the extraction shows them late (``TOP_ECO_UNDELAY``).
 =========
 
 No detailed routing, ECO stage, final stage or sign-off ran on the
-derated abstract, because the session could not hold the 2 h 20 min of
+derated abstract, because the time left could not hold the 2 h 20 min of
 detailed routing and the ECO stage after TW15. The static IR check on the
 grid stage's sources (``runs/top_grid_2.rst``) waits for that sign-off.
