@@ -17,6 +17,14 @@ HANDOFF_TCL = HANDOFF_THREADS=$(HANDOFF_THREADS) $(OPENROAD_TCL)
 # Folder of one level of one revision. Arguments: revision, design.
 handoff_dir = $(HANDOFF_DIR)/$(1)/$(2)
 
+# The views and constraints that OpenROAD writes depend on content stamps,
+# as the flow's stages do; the copies below are redone by date, which
+# leaves their content, and so these stamps, unchanged.
+$(HANDOFF_DIR)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(HASH_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Pin order files as the flow writes them
 $(CHANNEL_OUT)/reports/pins.txt: $(CHANNEL_OUT)/2_2_pins.odb
 $(TOP_OUT)/reports/pin_order.txt: $(TOP_OUT)/2_3_pins.odb
@@ -104,9 +112,12 @@ $(call handoff_dir,eco,tdma)/tdma_pins.txt: $(TOP_OUT)/reports/pin_order.txt \
 # revision, build folder, functional SDC, partition abstract folder.
 define handoff_top_views
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_dir,$(1),tdma)/tdma_$(corner).lib: $(2)/6_final.odb $(call handoff_dir,$(1),tdma)/tdma_$(corner).spef \
+$(call handoff_dir,$(1),tdma)/views_$(corner).hash: private HASH_SETTINGS = $(HANDOFF_THREADS)
+$(call handoff_dir,$(1),tdma)/views_$(corner).hash: $(2)/6_final.odb $(call handoff_dir,$(1),tdma)/tdma_$(corner).spef \
   $(4)/tdma_channel_$(corner).lib $(3) constraints/tdma.shared.sdc flow/handoff_views.tcl flow/handoff_corner.tcl \
   flow/derated_checks.tcl
+
+$(call handoff_dir,$(1),tdma)/tdma_$(corner).lib: $(call handoff_dir,$(1),tdma)/views_$(corner).hash
 	@mkdir -p $$(@D) $(HANDOFF_LOG)
 	HANDOFF_CORNER=$(shell echo $(corner) | tr a-z A-Z) HANDOFF_DB=$(2)/6_final.odb \
 	  HANDOFF_SPEF=$(call handoff_dir,$(1),tdma)/tdma_$(corner).spef \
@@ -130,9 +141,12 @@ $(eval $(call handoff_top_views,eco,$(ECO_TOP_OUT),$(ECO_TOP_SDC),$(ECO_ABSTRACT
 # build folder, mode, SDC, partition abstract folder (top only).
 define handoff_sdc
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_dir,$(1),$(2))/$(2)_$(4)_$(corner).sdc: $(3)/6_final.odb \
+$(call handoff_dir,$(1),$(2))/sdc_$(4)_$(corner).hash: private HASH_SETTINGS = $(HANDOFF_THREADS)
+$(call handoff_dir,$(1),$(2))/sdc_$(4)_$(corner).hash: $(3)/6_final.odb \
   $(call handoff_dir,$(1),$(2))/$(2)_$(corner).spef $(5) constraints/$(2).shared.sdc \
   $(if $(6),$(6)/tdma_channel_$(corner).lib) flow/handoff_sdc.tcl flow/handoff_corner.tcl
+
+$(call handoff_dir,$(1),$(2))/$(2)_$(4)_$(corner).sdc: $(call handoff_dir,$(1),$(2))/sdc_$(4)_$(corner).hash
 	@mkdir -p $$(@D) $(HANDOFF_LOG)
 	HANDOFF_CORNER=$(shell echo $(corner) | tr a-z A-Z) HANDOFF_DB=$(3)/6_final.odb \
 	  HANDOFF_SPEF=$(call handoff_dir,$(1),$(2))/$(2)_$(corner).spef \
