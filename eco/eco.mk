@@ -22,6 +22,10 @@ ECO_ABSTRACT_DIR := $(ECO_CHANNEL_OUT)/abstract
 ECO_CHANNEL_LIMIT := 2
 ECO_TOP_LIMIT     := 12
 
+# Setup margin of the read bus repair plan, in ps. Its estimate reads the
+# bus 23 to 67 ps above the ECO's global routing (ECO rehearsal 5).
+ECO_PLAN_MARGIN := 60
+
 # Repeaters of the moved read bus
 ECO_REPEATER         := BUFx12f_ASAP7_75t_L
 ECO_REPEATER_SPACING := 100
@@ -43,6 +47,7 @@ ECO_TOP_ENV := \
   FLOW_SDC=$(ECO_TOP_SDC) \
   FLOW_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
   FLOW_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+  FLOW_ECO_PLAN_MARGIN=$(ECO_PLAN_MARGIN) \
   FLOW_ECO_REPEATER=$(ECO_REPEATER) \
   FLOW_ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)
 
@@ -163,7 +168,8 @@ ECO_TCL_COMMON := flow/common.tcl eco/eco_common.tcl $(ECO_TOP_SDC) constraints/
 ECO_VIEW_STAMPS := plan legalize grt route final read_ports
 $(foreach stage,$(ECO_VIEW_STAMPS),$(ECO_TOP_OUT)/$(stage).hash): $(ECO_TCL_COMMON) $(ECO_ABSTRACTS)
 $(foreach stage,$(ECO_VIEW_STAMPS),$(ECO_TOP_OUT)/$(stage).hash): private HASH_SETTINGS = \
-  $(ECO_THREADS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_REPEATER) $(ECO_REPEATER_SPACING)
+  $(ECO_THREADS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_PLAN_MARGIN) $(ECO_REPEATER) \
+  $(ECO_REPEATER_SPACING)
 
 $(ECO_TOP_OUT)/plan.hash: $(ECO_TOP_OUT)/eco_3_flops.odb eco/top_plan.tcl
 

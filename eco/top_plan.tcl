@@ -97,11 +97,65 @@ set before [cell_state]
 set nets_before [dict create]
 foreach net [$block getNets] { dict set nets_before [$net getName] 1 }
 
+# The base put hold buffers between each R pin and its port register,
+# because its pins were close to the registers. The moved bus's own wire
+# and repeaters now delay those paths by more than the buffers did, so
+# the buffers inside the port paths are taken out, and the hold repair
+# below puts back what the fast corner still needs. The buffer at the pin
+# stays: it is the port buffer.
+set port_net_names [dict create]
+foreach name [split [string trim [exec cat $out/port_nets.txt]] \n] { dict set port_net_names $name 1 }
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set inputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getNet] : ""}
+  }] ""]
+  set outputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? [$iterm getNet] : ""}
+  }] ""]
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+  set in_net [lindex $inputs 0]
+  set out_net [lindex $outputs 0]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+  if {[llength [$in_net getBTerms]] || [llength [$out_net getBTerms]]} continue
+  if {![dict exists $port_net_names [$in_net getName]]} continue
+  if {![dict exists $port_net_names [$out_net getName]]} continue
+  lappend hold_buffers $inst
+}
+# Each buffer is taken out in the database itself: its loads move to its
+# input net, and the buffer and its output net go. remove_buffers with a
+# list of these cells took out every buffer on the open nets (ECO rehearsal
+# 5), the ECO's repeaters and the port buffers too.
+foreach inst $hold_buffers {
+  set in_net ""
+  set out_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+puts "plan: [llength $hold_buffers] hold buffers of the base taken out of the port paths"
+
+# The edits bypass the estimator, whose state is rebuilt for them.
+estimate_parasitics -placement
+
 repair_design -slew_margin 15 -cap_margin 15
 
 # Pin swaps and gate clones rewire nets, which the database refuses on
 # the nets held above (ODB-0372).
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+# The ECO's repeaters stand at their spacing on the new wire, which the
+# placement estimate undervalues, so setup repair keeps every buffer.
+repair_timing -setup -setup_margin $::env(FLOW_ECO_PLAN_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 
 # The new wire delays the read data by more than the hold buffers that the
 # base put behind its pins, and setup repair may take some of them out,

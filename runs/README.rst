@@ -363,6 +363,12 @@ eco_rehearsal_4    The ECO scripts on run T18's routed top to global
                    extraction keeps the 250 ps reserve on all read port
                    groups but axi_arready (235.6 ps) and axi_rid (247.1
                    ps).
+eco_rehearsal_5    The ECO scripts on run T20's routed top to global
+                   routing, three repair plans: with the base's 2,806 hold
+                   buffers taken out of the read port paths, axi_rdata
+                   reads -20.1 ps (5 of 512 bits failing) against -51.3
+                   ps (104); the AR outputs keep -51.1 to -67.0 ps, out of
+                   the plan's reach.
 channel_size       The channel counts 34,251 cells at synthesis with 32
                    expander lanes, 43% over the plan's 24,000. 16 lanes save
                    4% of the cells for half the line rate, so 32 stay.
