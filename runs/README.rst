@@ -261,6 +261,18 @@ TW15  top_flow_17        placement       0.0       0            -9.6     --     
                          repair)
 TW15  top_flow_17        clock tree      -13.2     -26.0        +7.5     --         --      41,981     ``8f30ed9``
 TW15  top_flow_17        global route    -8.9      -10.5        -3.3     0          --      48,199     ``8f30ed9``
+T20   top_flow_18        TW15's stages   -8.9      -10.5        -3.3     0          --      48,199     ``0cc891d``
+                         to global route
+                         (same stamps)
+T20   top_flow_18        detailed route  --        --           --       --         0       --         ``0cc891d``
+                         (9,430 s)
+T20   top_flow_18        first           -39.5     --           -21.4    --         0       48,199     ``0cc891d``
+                         extraction (ECO
+                         stage)
+T20   top_flow_18        after SLVT      -31.0     --           -21.4    --         0       48,199     ``0cc891d``
+                         swaps; ECO
+                         routing in its
+                         third attempt
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
