@@ -388,6 +388,25 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# Scan enable nets are routed again with the repair's nets. Every
+# DRT-1231 stop of this stage's detailed routing (runs T10, T14, T18 and
+# T20, ECO rehearsal 4) named a flop's SE pin whose net the repair had
+# left routed and whose cell it had not touched; on run T20 the second
+# attempt cleared the first pin's nets and then stopped in its third pass
+# on another SE pin (top flow 18).
+set se_nets 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SE"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr se_nets
+    }
+  }
+}
+puts "eco: $se_nets scan enable nets routed again"
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
