@@ -43,6 +43,11 @@ CHANNEL_GDS := build/tdma_channel/6_final.gds
 # a fixed count: 11 beside the channel lane's sign-off at 4 fills the 15 cores.
 TOP_THREADS := 11
 
+# Detailed routing and the ECO stage run after the channel's sign-off has
+# ended, with nothing beside them, so they take 14 threads and leave one
+# core free.
+TOP_ROUTE_THREADS := 14
+
 TOP_ENV := \
   FLOW_THREADS=$(TOP_THREADS) \
   FLOW_DESIGN=tdma \
@@ -241,10 +246,11 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/grt.hash
 	@grep -A10 "Final congestion report" $(TOP_OUT)/reports/grt_overflow.rpt
 	@cat $(TOP_OUT)/reports/grt_balance.rpt $(TOP_OUT)/reports/grt_summary.rpt
 
+$(TOP_OUT)/route.hash: private HASH_SETTINGS = $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/route.hash: $(TOP_OUT)/5_1_grt.odb flow/top_detail_route.tcl flow/common.tcl
 
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/route.hash
-	$(call top_stage,$(TOP_LOG),5_2_route,$(TOP_ENV),$(TOP_OUT)/5_1_grt.odb,$(OPENROAD_TCL) flow/top_detail_route.tcl)
+	$(call top_stage,$(TOP_LOG),5_2_route,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS),$(TOP_OUT)/5_1_grt.odb,$(OPENROAD_TCL) flow/top_detail_route.tcl)
 	@grep "^route:" $(TOP_LOG)/5_2_route.log
 
 # Repair on extracted parasitics, and routing of what it changed. The
@@ -252,12 +258,12 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/route.hash
 # (top flow 16).
 TOP_ECO_UNDELAY := 1
 
-$(TOP_OUT)/eco.hash: private HASH_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_ECO_UNDELAY)
+$(TOP_OUT)/eco.hash: private HASH_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_ECO_UNDELAY) $(TOP_ROUTE_THREADS)
 $(TOP_OUT)/eco.hash: $(TOP_OUT)/5_2_route.odb flow/top_eco_route.tcl flow/top_eco_droute.tcl flow/extract.tcl flow/report.tcl flow/common.tcl \
   flow/top_clock.tcl flow/lite_latency.tcl flow/top_budgets.tcl $(TOP_SDC_FILES)
 
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/eco.hash
-	$(call top_stage,$(TOP_LOG),5_3_eco,$(TOP_ENV) FLOW_ECO_UNDELAY=$(TOP_ECO_UNDELAY),$(TOP_OUT)/5_2_route.odb,$(OPENROAD_TCL) flow/top_eco_route.tcl)
+	$(call top_stage,$(TOP_LOG),5_3_eco,$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) FLOW_ECO_UNDELAY=$(TOP_ECO_UNDELAY),$(TOP_OUT)/5_2_route.odb,$(OPENROAD_TCL) flow/top_eco_route.tcl)
 	@grep "^eco:" $(TOP_LOG)/5_3_eco.log
 
 # ---------------------------------------------------------------------------
