@@ -171,7 +171,13 @@ $(foreach stage,$(ECO_VIEW_STAMPS),$(ECO_TOP_OUT)/$(stage).hash): private HASH_S
   $(ECO_THREADS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(ECO_PLAN_MARGIN) $(ECO_REPEATER) \
   $(ECO_REPEATER_SPACING)
 
-$(ECO_TOP_OUT)/plan.hash: $(ECO_TOP_OUT)/eco_3_flops.odb eco/top_plan.tcl
+# The tables that a stage writes beside its database are stamped with it,
+# since a change may reach a table and leave the database as it was.
+$(ECO_TOP_OUT)/port_nets.txt: $(ECO_TOP_OUT)/eco_3_flops.odb
+$(ECO_TOP_OUT)/plan_nets.txt: $(ECO_TOP_OUT)/eco_4_replayed.odb
+
+$(ECO_TOP_OUT)/plan.hash: $(ECO_TOP_OUT)/eco_3_flops.odb $(ECO_TOP_OUT)/port_nets.txt \
+  $(ECO_TOP_OUT)/base_cells.tsv eco/top_plan.tcl
 
 $(ECO_TOP_OUT)/eco_4_plan.json: $(ECO_TOP_OUT)/plan.hash
 	$(call eco_stage,$(ECO_TOP_OUT),eco_4_plan,$(ECO_TOP_ENV),$(ECO_TOP_OUT)/eco_3_flops.odb,$(OPENROAD_TCL) eco/top_plan.tcl)
@@ -181,7 +187,8 @@ $(ECO_TOP_OUT)/replay.hash: $(ECO_TOP_OUT)/eco_3_flops.odb $(ECO_TOP_OUT)/eco_4_
 $(ECO_TOP_OUT)/eco_4_replayed.odb: $(ECO_TOP_OUT)/replay.hash
 	$(call eco_stage,$(ECO_TOP_OUT),eco_4_replay,$(ECO_TOP_ENV) FLOW_ECO_PLAN=$(ECO_TOP_OUT)/eco_4_plan.json,$(ECO_TOP_OUT)/eco_3_flops.odb,$(OPENROAD_PY) eco/replay_plan.py)
 
-$(ECO_TOP_OUT)/legalize.hash: $(ECO_TOP_OUT)/eco_4_replayed.odb eco/top_legalize.tcl
+$(ECO_TOP_OUT)/legalize.hash: $(ECO_TOP_OUT)/eco_4_replayed.odb $(ECO_TOP_OUT)/base_cells.tsv \
+  eco/top_legalize.tcl
 
 $(ECO_TOP_OUT)/eco_4_repair.odb: $(ECO_TOP_OUT)/legalize.hash
 	$(call eco_stage,$(ECO_TOP_OUT),eco_4_legalize,$(ECO_TOP_ENV),$(ECO_TOP_OUT)/eco_4_replayed.odb,$(OPENROAD_TCL) eco/top_legalize.tcl)
@@ -193,7 +200,8 @@ $(ECO_TOP_OUT)/eco_4_repair.odb: $(ECO_TOP_OUT)/legalize.hash
 
 # Global and detailed routing are separate stages, so that the global
 # route can be judged before the router takes its 16 GB or more.
-$(ECO_TOP_OUT)/grt.hash: $(ECO_TOP_OUT)/eco_4_repair.odb eco/top_route.tcl
+$(ECO_TOP_OUT)/grt.hash: $(ECO_TOP_OUT)/eco_4_repair.odb $(ECO_TOP_OUT)/base_cells.tsv \
+  $(ECO_TOP_OUT)/plan_nets.txt eco/top_route.tcl
 
 $(ECO_TOP_OUT)/eco_5_grt.odb: $(ECO_TOP_OUT)/grt.hash
 	$(call eco_stage,$(ECO_TOP_OUT),eco_5_grt,$(ECO_TOP_ENV),$(ECO_TOP_OUT)/eco_4_repair.odb,$(OPENROAD_TCL) eco/top_route.tcl)
