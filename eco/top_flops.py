@@ -76,6 +76,38 @@ def flop_before(net):
     return None
 
 
+def cone(net, forward):
+    # The nets of a port's combinational cone, up to the first flops or
+    # partitions and CONE_DEPTH logic cells deep; buffers and inverters do
+    # not count. The repair plan may buffer these nets and size their
+    # drivers: an AR output's select and multiplexer, and the logic behind
+    # axi_arready, lie between the port and its flops.
+    frontier = [(net, 0)]
+    while frontier:
+        net, depth = frontier.pop()
+        if net is None or cone_seen.get(net.getName(), CONE_DEPTH + 1) <= depth:
+            continue
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or len(net.getITerms()) > FANOUT_LIMIT:
+            continue
+        cone_seen[net.getName()] = depth
+        path_nets.add(net.getName())
+        for iterm in net.getITerms():
+            if not (iterm.isInputSignal() if forward else iterm.isOutputSignal()):
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().isSequential() or inst.getMaster().isBlock():
+                continue
+            step = depth if is_repeater(inst) else depth + 1
+            if step > CONE_DEPTH:
+                continue
+            inputs, outputs = signal_iterms(inst)
+            frontier += [(i.getNet(), step) for i in (outputs if forward else inputs)]
+
+
+# Logic cells deep that a port's cone reaches
+CONE_DEPTH = 4
+cone_seen = {}
+
 flops = {}
 for bterm in block.getBTerms():
     if not READ_BUS.fullmatch(bterm.getName()) or bterm.getNet() is None:
@@ -86,6 +118,7 @@ for bterm in block.getBTerms():
         flop = flop_before(bterm.getNet())
     if flop is not None:
         flops.setdefault(flop.getName(), (flop, bterm.getName()))
+    cone(bterm.getNet(), bterm.getIoType() == "INPUT")
 
 # ---------------------------------------------------------------------------
 # Moves inside each leaf
@@ -172,8 +205,8 @@ with open(os.path.join(reports, "eco_flops.txt"), "w") as report:
         report.write(f"{name:50s} {port:22s} {-dx:8.2f} {-dy:8.2f} {gain:8.2f}\n")
     report.write(f"\nport flops {len(flops)}, moved {len(moves)}\n")
 
-# The nets between each read bus pin and its port flop, which the repair
-# plan may buffer or unbuffer
+# The nets between each read bus pin and its port flops, and those of each
+# port's combinational cone, which the repair plan may buffer or unbuffer
 with open(os.path.join(out, "port_nets.txt"), "w") as table:
     table.write("\n".join(sorted(path_nets)) + "\n")
 
