@@ -48,8 +48,9 @@ that the plan's stamp did not hold the table (commit ``89106b0``).
 =========
 
 Worst setup slack of each bus in ps. Plan C is rehearsal 5's (commit
-``90d19a3``, four threads), and on this base at one thread it gave the
-same legalized figures to the digit.
+``90d19a3``, four threads, on T20's routed top). The change's first
+version, which opened no further net on these paths, gave the same
+legalized figures to the digit on this base at one thread.
 
 ================= ========= ========= ==========
 Bus               C, legal  Cone,     Cone,
