@@ -273,6 +273,19 @@ T20   top_flow_18        after SLVT      -31.0     --           -21.4    --     
                          swaps; ECO
                          routing in its
                          third attempt
+T21   top_flow_19        placement,      -8.9      -10.5        -3.3     0          --      48,199     ``5fe6a39``
+                         tree and global
+                         route (TW15's
+                         figures, from
+                         an empty
+                         folder)
+T21   top_flow_19        detailed route  --        --           --       --         0       --         ``5fe6a39``
+                         (6,449 s at 14
+                         threads)
+T21   top_flow_19        after SLVT      -31.0     --           -21.4    --         0       48,199     ``5fe6a39``
+                         swaps (ECO
+                         stage; T20's
+                         figures)
 TF2   top_flow_2         placement       -256.9    -2,786.5     --       --         --      33,410     ``0253608``
 TF2   top_flow_2         clock tree      -353.7    -59,091.5    -425.7   --         --      34,526     ``3b3c2fd``
 TF2   top_flow_2         global route,   -581.0    --           --       0 (first   --      --         ``c5000db``
@@ -381,6 +394,11 @@ eco_rehearsal_5    The ECO scripts on run T20's routed top to global
                    reads -20.1 ps (5 of 512 bits failing) against -51.3
                    ps (104); the AR outputs keep -51.1 to -67.0 ps, out of
                    the plan's reach.
+eco_rehearsal_6    The repair plan on run T21's placement with each read
+                   port's combinational cone open to it: the legalized AR
+                   outputs go from -29.3 ps (axi_araddr) to +0.9 ps or
+                   better on every bus; the global route figures of a base
+                   without detailed wires are not comparable.
 channel_size       The channel counts 34,251 cells at synthesis with 32
                    expander lanes, 43% over the plan's 24,000. 16 lanes save
                    4% of the cells for half the line rate, so 32 stay.
